@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 
 # Register files are taken off their clock nets while the tree is built, because the tree
 # builder would give them a macro tree of their own, clocked apart from the flops that feed and
-# read them. Each is hung on the nearest leaf of its own branch afterwards.
+# read them. Each is clocked from its own branch afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -87,17 +87,29 @@ proc distance {iterm inst} {
   return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
+# Each register file gets a clock buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest leaf buffer of its own branch, so that it is clocked at the depth of
+# that leaf without loading it with a long wire. A branch without a leaf buffer hangs the
+# register file on its net directly.
+set macro_pins [dict create]
 foreach item $macro_clocks {
   lassign $item iterm net_name
+  set key "[[$iterm getInst] getName]|$net_name"
+  dict lappend macro_pins $key $iterm
+}
+set macro_buffers 0
+dict for {key iterms} $macro_pins {
+  lassign [split $key |] macro_name net_name
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
-    error "cts: clock net $net_name of [[$iterm getInst] getName] is gone after the tree"
+    error "cts: clock net $net_name of $macro_name is gone after the tree"
   }
+  set iterm [lindex $iterms 0]
   set best ""
   set best_distance 0
   foreach leaf [leaf_nets $net] {
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
       continue
     }
     set d [distance $iterm [$driver getInst]]
@@ -106,13 +118,38 @@ foreach item $macro_clocks {
       set best_distance $d
     }
   }
-  if {$best eq ""} {
-    set best $net
+  set target $net
+  set leaf_driver "NULL"
+  if {$best ne ""} {
+    set target $best
+    set leaf_driver [[$best getFirstOutput] getInst]
   }
-  $iterm connect $best
-  puts [format "cts: %s clock on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set parent [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_macro_$macro_buffers"]
+    set buffer_net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+    $buffer_net setSigType CLOCK
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $buffer_net
+    foreach pin $iterms {
+      $pin connect $buffer_net
+    }
+    incr macro_buffers
+    puts [format "cts: %s clock on its own %s from %s, as leaf %s %.1f um away" $macro_name \
+      [[$leaf_driver getMaster] getName] [$parent getName] [$leaf_driver getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  } else {
+    foreach pin $iterms {
+      $pin connect $target
+    }
+    puts "cts: $macro_name clock on [$target getName], which has no leaf buffer"
+  }
 }
+global_connect
+puts "cts: $macro_buffers register files clocked by a buffer of their own"
 
 # The constraints are read again on the built tree, so that the port delays follow the mean
 # arrival at the registers.
@@ -165,4 +202,3 @@ puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/hold.rpt
 report_clock_skew -setup > $report_dir/skew.rpt
-report_clock_latency -clock clk > $report_dir/latency.rpt

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# ECO on the routed database: scan-out gating, then setup and hold repair on extracted
-# parasitics at both corners, and an incremental route of the nets that changed.
+# ECO on the routed database: setup and hold repair on extracted parasitics at both corners,
+# and an incremental route of the nets that changed. The scan outputs are gated at stitching.
 read_stage_corners route {SS FF}
 set ::clock_tree_built 1
 read_constraints
@@ -44,73 +44,6 @@ remove_fillers
 set before [net_signatures]
 global_route -start_incremental
 
-# The last flop of a chain has no reset, so in function scan_out would follow an unknown
-# state. Each scan_out is gated by scan_en at the port buffer, so it is 0 outside shift.
-proc scan_enable_nets {} {
-  set block [ord::get_db_block]
-  set nets [list [[$block findBTerm scan_en] getNet]]
-  set found {}
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
-set enable_nets [scan_enable_nets]
-set gated 0
-for {set k 0} {$k < 17} {incr k} {
-  set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
-  set driver [$port_net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "eco: scan_out\[$k\] has no port buffer"
-  }
-  set buffer [$driver getInst]
-  set buffer_input [$buffer findITerm A]
-  set chain_net [$buffer_input getNet]
-  lassign [$buffer getLocation] x y
-
-  # the scan_en net whose driver stands nearest the port buffer
-  set best ""
-  foreach net $enable_nets {
-    set source [$net getFirstOutput]
-    if {$source eq "NULL"} {
-      set box [[lindex [$net getBTerms] 0] getBBox]
-      set location [list [$box xMin] [$box yMin]]
-    } else {
-      set location [[$source getInst] getLocation]
-    }
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-
-  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
-  set gated_net [odb::dbNet_create $block "scan_out_gated_$k"]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  $buffer_input disconnect
-  [$gate findITerm A] connect $chain_net
-  [$gate findITerm B] connect $best
-  [$gate findITerm Y] connect $gated_net
-  $buffer_input connect $gated_net
-  incr gated
-}
-global_connect
-puts "eco: $gated scan outputs gated by scan_en"
 
 # repair on the extracted wiring, setup first, then hold with scan_en free for the chains
 extract

@@ -51,7 +51,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M7: one track wide between reserved tracks, a pair every 10 periods (2.56 um)
 set m7_width 0.032
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.224 -pitch 2.56 \
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.224 -pitch 2.56 -extend_to_boundary \
   -offset [offset_to M7 $m7_width $core_llx]
 
 # M8 and M9: wide straps carrying the block's pins

@@ -104,8 +104,19 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   }
 }
 
-# the port's own net, or the net behind the buffer that placement put at the port
+# the location of a port's first pin shape
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The net behind the buffer that placement put at the port. A port that has none, as the scan
+# inputs that no logic read before stitching, gets one beside it, so that no port meets a flop
+# directly.
+set port_buffer_master BUFx4_ASAP7_75t_R
+set port_buffers_added 0
 proc scan_in_net {index} {
+  global port_buffer_master port_buffers_added
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net [$bterm getNet]
@@ -119,25 +130,98 @@ proc scan_in_net {index} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] "scan_in_buffer_$index"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  lassign [port_location $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  incr port_buffers_added
+  return $buffered
 }
 
-# the scan_out port is tied low in the netlist: the tie cell goes, and the last flop drives
-# the port, or the buffer in front of it
+# scan_en and the nets behind its buffers
+proc scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the scan_en net whose driver, or port, stands nearest a place
+proc nearest_enable_net {x y} {
+  global enable_nets
+  set best ""
+  foreach net $enable_nets {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      set location [port_location [lindex [$net getBTerms] 0]]
+    } else {
+      set location [[$source getInst] getLocation]
+    }
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The scan_out port is tied low in the netlist: the tie cell goes, and the last flop drives
+# the port, or the buffer in front of it, through an AND gate with scan_en. The last flop of a
+# chain may have no reset, so outside shift the port would follow an unknown state; gated, it
+# is 0 in function, as the RTL declares it.
+set gate_master AND2x2_ASAP7_75t_R
 proc connect_scan_out {index net} {
+  global gate_master
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set port_net [$bterm getNet]
   set target $bterm
+  set buffered 0
   if {$port_net ne "NULL"} {
     set driver [$port_net getFirstOutput]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set target [[$driver getInst] findITerm A]
+      set buffered 1
     }
   }
+  if {$buffered} {
+    lassign [[$target getInst] getLocation] x y
+  } else {
+    lassign [port_location $target] x y
+  }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [nearest_enable_net $x $y]
+  [$gate findITerm Y] connect $gated
   set old [$target getNet]
   $target disconnect
-  $target connect $net
+  $target connect $gated
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
       if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
@@ -151,6 +235,7 @@ proc connect_scan_out {index net} {
 }
 
 set micron [$block getDbUnitsPerMicron]
+set enable_nets [scan_enable_nets]
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]
   set net [scan_in_net $k]
@@ -173,6 +258,8 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     [expr {$k == $pclk_chain ? "pclk" : "clk"}] [llength $chain] $length [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 puts "stitch: $reordered chains reordered at their end to keep a synchronizer's first stage off it"
+puts "stitch: $port_buffers_added scan inputs buffered at their port, [llength $chains] scan outputs gated by scan_en"
+global_connect
 
 # The chain nets and the long scan port nets are repaired with scan_en free, since they
 # switch only in shift.

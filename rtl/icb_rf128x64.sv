@@ -8,14 +8,16 @@ module icb_rf128x64 (
   output logic [63:0] read_data
 );
 
-  // the mask follows the write enable rather than constant ones, which would
-  // need a tie cell on each of the 64 mask pins
+  // Every write is a whole word, so the mask is held at ones, one tie cell on each
+  // pin. Following the write enable instead, the mask gave that enable 65 pins
+  // along the register file's edge, a chain of seven buffers, and a setup miss of
+  // 72 ps at global route (run r07).
   fakeregfile_128x64 u_macro (
     .wclk      (clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{write_enable}}),
+    .wmask_in  ({64{1'b1}}),
     .rclk      (clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),

@@ -1,105 +1,103 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# ECO on the routed database: setup and hold repair on extracted parasitics at both corners,
-# and an incremental route of the nets that changed. The scan outputs are gated at stitching.
 read_stage_corners route {SS FF}
 set ::clock_tree_built 1
 read_constraints
 set_wire_model
 set_dont_use $dont_use
-set_padding
 set block [ord::get_db_block]
-set db [ord::get_db]
 set report_dir $build_dir/eco/reports
 file mkdir $report_dir
 
-# a signature of every net's pins and their places, to find the nets whose wiring must go
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
+# parasitics of the routed wires, one set of rules for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/$design.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/eco/$design.spef
 }
 
-proc extract {} {
-  global platform_dir build_dir design
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco/$design.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/eco/$design.spef
-  }
-}
-
-remove_fillers
-set before [net_signatures]
-global_route -start_incremental
-
-
-# repair on the extracted wiring, setup first, then hold with scan_en free for the chains
-extract
-puts "setup before repair:"
+puts "setup before the ECO:"
 report_worst_slack -max
 report_tns
-puts "failing setup endpoints before repair: [sta::endpoint_violation_count max]"
-puts "hold before repair:"
+puts "failing setup endpoints before the ECO: [sta::endpoint_violation_count max]"
+puts "hold before the ECO:"
 report_worst_slack -min
-puts "failing hold endpoints before repair: [sta::endpoint_violation_count min]"
+puts "failing hold endpoints before the ECO: [sta::endpoint_violation_count min]"
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/setup_before.rpt
 
+# Threshold swaps only. The three flavours of a cell share one layout outline and pin
+# shapes, so every cell keeps its place and every wire stands, and the routing is not
+# touched. An incremental detailed route on this design stopped with open nets and a
+# segmentation fault (run r05).
+set masters_before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    dict set nets_before "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+}
 unset_dont_use [get_lib_cells *_ASAP7_75t_L]
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 20
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $dont_use
-detailed_placement
-check_placement -verbose
+# Hold cells have no twin of their outline in the other flavours, and the swap would take
+# them for buffers, so they are held as they are.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 
-# every net whose pins changed or moved loses its wiring and is routed again
-set after [net_signatures]
-set destroyed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+# Setup is repaired beyond zero by the difference seen between this extraction and
+# sign-off's on the routed design of run r05 (-92 against -106 ps).
+set eco_setup_margin 20
+
+# the global router follows every swap, and stops without its incremental state
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -repair_tns 100 -max_passes 50 -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+global_route -end_incremental
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "eco: $name was added, which the routing does not hold"
+  }
+  set before [dict get $masters_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $before {} base_before
+    regsub {_ASAP7_75t_(R|L|SL)$} $after {} base_after
+    if {$base_before ne $base_after} {
+      error "eco: $name changed from $before to $after, not only in threshold"
+    }
+    incr swapped
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin "$name/[[$iterm getMTerm] getName]"
+    if {[dict get $nets_before $pin] ne [expr {$net eq "NULL" ? "" : [$net getName]}]} {
+      error "eco: $pin changed its net, which the routing does not follow"
     }
   }
 }
-puts "eco: wiring removed from $destroyed changed nets"
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-
-set trunk_layers M6-M7
-set_routing_layers -signal $signal_layers -clock $trunk_layers
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-
-# filler, no decap, one pair for each threshold
-set filler_cells {}
-foreach vt {R L SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "eco: [expr {[dict size $masters_before] - [llength [$block getInsts]]}] cells were removed"
 }
-filler_placement $filler_cells
+puts "eco: $swapped cells swapped in threshold, none added, removed or resized"
+
 check_placement -verbose
-check_antennas -report_file $report_dir/antenna.rpt
-check_supply
 write_stage eco
 
-# reports on the new wiring
-extract
+# reports on the unchanged wiring
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
@@ -109,4 +107,3 @@ puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/setup.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt

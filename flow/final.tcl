@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage route
+read_stage eco
 set final_dir $build_dir/final
 file mkdir $final_dir
 

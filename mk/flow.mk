@@ -14,7 +14,7 @@ CTS_INPUTS = flow/cts.tcl $(STITCH_INPUTS)
 GRT_INPUTS = flow/grt.tcl $(CTS_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
 ECO_INPUTS = flow/eco.tcl $(ROUTE_INPUTS)
-FINAL_INPUTS = flow/final.tcl $(ROUTE_INPUTS)
+FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
 
 .SECONDEXPANSION:
 
@@ -76,9 +76,7 @@ $(BUILD)/eco/icb.odb: $$(call stamp,eco,$$(ECO_INPUTS)) | $(BUILD)/route/icb.odb
 	$(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 || { tail -n 20 $(@D)/eco.out; exit 1; }
 	@grep -h '^eco: written' $(@D)/eco.log
 
-# The ECO stage stops in its incremental detailed route (run r05), so the hand-off views are
-# written from the routed database until it runs clean.
-$(BUILD)/final/icb.odb: $$(call stamp,final,$$(FINAL_INPUTS)) | $(BUILD)/route/icb.odb
+$(BUILD)/final/icb.odb: $$(call stamp,final,$$(FINAL_INPUTS)) | $(BUILD)/eco/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/final.log flow/final.tcl > $(@D)/final.out 2>&1 || { tail -n 20 $(@D)/final.out; exit 1; }
 	@grep -h '^final: written' $(@D)/final.log

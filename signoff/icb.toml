@@ -73,7 +73,7 @@ reason = "the holding register is loaded before the acknowledge toggles and stay
 # scan shift
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn", "u_apb_regs.*"]
+from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in shift the chains pass through the synchronizer stages as plain scan flip-flops, and no functional crossing is active while scan_en is high"
 

@@ -54,7 +54,7 @@ check-vt-mix-bad:
 	mkdir -p $(CHECKS_DIR)/vt-mix-bad
 	@$(call expect_fail,$(PYTHON_EXE) scripts/vt_mix.py tests/cases/vt_mix_slvt.v,$(CHECKS_DIR)/vt-mix-bad/check.log,vt_mix)
 
-# the hand-stitched chains pass first, so that the two faulty copies fail for their faults alone
+# the hand-stitched chains pass first, so that the three faulty copies fail for their faults alone
 check-scan-shift-bad:
 	mkdir -p $(CHECKS_DIR)/scan-shift-bad
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist tests/cases/scan_chains.v --work $(CHECKS_DIR)/scan-shift-bad/good
@@ -62,6 +62,8 @@ check-scan-shift-bad:
 	  --work $(CHECKS_DIR)/scan-shift-bad/broken,$(CHECKS_DIR)/scan-shift-bad/broken.log,scan_shift)
 	@$(call expect_fail,$(PYTHON_EXE) scripts/scan_shift.py --netlist tests/cases/scan_chains_falling.v \
 	  --work $(CHECKS_DIR)/scan-shift-bad/falling,$(CHECKS_DIR)/scan-shift-bad/falling.log,scan_shift)
+	@$(call expect_fail,$(PYTHON_EXE) scripts/scan_shift.py --netlist tests/cases/scan_chains_gate.v \
+	  --work $(CHECKS_DIR)/scan-shift-bad/gate,$(CHECKS_DIR)/scan-shift-bad/gate.log,scan_shift)
 
 # the added flops have no parasitics, so the bad copy runs without them
 check-idle-power-bad: power-views

@@ -13,6 +13,7 @@ NAME = "scan_shift"
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+AND_GATE = re.compile(r"^AND2\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
@@ -97,8 +98,24 @@ class Netlist:
         return [f"{name}[{bit}]" for bit in range(low, high + step, step)]
 
 
-# scan_in[k] and every stage's QN lead, through buffers and inverters, to exactly one SI pin or scan_out bit
-def endpoints(netlist, net, outputs):
+# scan_en and the nets behind its buffers
+def enable_nets(netlist):
+    found = set()
+    stack = [netlist.find("scan_en")]
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for cell, pin in netlist.loads[net]:
+            if BUFFER.match(netlist.cells[cell]) and pin == "A" and "Y" in netlist.pins[cell]:
+                stack.append(netlist.find(netlist.pins[cell]["Y"]))
+    return found
+
+
+# scan_in[k] and every stage's QN lead, through buffers, inverters and the scan_out gates (an
+# AND2 whose other input is scan_en), to exactly one SI pin or scan_out bit
+def endpoints(netlist, net, outputs, enables):
     found = []
     stack = [(netlist.find(net), 0, ())]
     seen = set()
@@ -119,6 +136,10 @@ def endpoints(netlist, net, outputs):
                 stack.append((netlist.find(netlist.pins[cell]["Y"]), inversions, path + (cell,)))
             elif INVERTER.match(master) and pin == "A" and "Y" in netlist.pins[cell]:
                 stack.append((netlist.find(netlist.pins[cell]["Y"]), inversions + 1, path + (cell,)))
+            elif AND_GATE.match(master) and pin in ("A", "B") and "Y" in netlist.pins[cell]:
+                other = netlist.find(netlist.pins[cell].get("B" if pin == "A" else "A", ""))
+                if other in enables:
+                    stack.append((netlist.find(netlist.pins[cell]["Y"]), inversions, path + (cell,)))
     return found
 
 
@@ -245,6 +266,7 @@ def main():
         fail("no scan flop in the netlist")
 
     # chains traced from scan_in
+    enables = enable_nets(netlist)
     chains = []
     owner = {}
     faults = []
@@ -253,7 +275,7 @@ def main():
         inversions = 0
         net = bit
         while True:
-            found = endpoints(netlist, net, outputs)
+            found = endpoints(netlist, net, outputs, enables)
             if len(found) != 1:
                 what = ", ".join(f"{kind} {target}" for kind, target, _, _ in found[:4]) or "nothing"
                 faults.append(f"chain {index}: after {len(stages)} stages, {net} reaches {what}")

@@ -1,4 +1,5 @@
-// 17 chains by hand: chain 0 passes a buffer, a gated clock and an output inverter, chain 16 runs on pclk
+// 17 chains by hand: chain 0 passes a buffer, a gated clock and an output inverter, chain 1 ends
+// on an AND gate with scan_en, chain 16 runs on pclk
 module icb (clk, pclk, rst_n, presetn, data_in, data_out, scan_en, scan_in, scan_out);
   input clk;
   input pclk;
@@ -15,6 +16,7 @@ module icb (clk, pclk, rst_n, presetn, data_in, data_out, scan_en, scan_in, scan
   wire chain0_a;
   wire chain0_b;
   wire chain16_a;
+  wire chain1_q;
   BUFx2_ASAP7_75t_R u_se_buffer (.A(scan_en), .Y(scan_en_buffered));
   ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(data_in), .SE(scan_en), .GCLK(gated_clk));
   BUFx2_ASAP7_75t_R u_chain0_buffer (.A(scan_in[0]), .Y(chain0_in));
@@ -24,7 +26,8 @@ module icb (clk, pclk, rst_n, presetn, data_in, data_out, scan_en, scan_in, scan
   NAND2x1_ASAP7_75t_R u_logic (.A(chain0_a), .B(chain0_b), .Y(data_out));
   SDFHx1_ASAP7_75t_R chain16_a_reg (.CLK(pclk), .D(data_in), .SE(scan_en), .SI(scan_in[16]), .QN(chain16_a));
   SDFHx1_ASAP7_75t_SL chain16_b_reg (.CLK(pclk), .D(chain16_a), .SE(scan_en), .SI(chain16_a), .QN(scan_out[16]));
-  SDFHx1_ASAP7_75t_R chain1_reg (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[1]), .QN(scan_out[1]));
+  SDFHx1_ASAP7_75t_R chain1_reg (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q));
+  AND2x2_ASAP7_75t_R u_chain1_gate (.A(chain1_q), .B(scan_en_buffered), .Y(scan_out[1]));
   SDFHx1_ASAP7_75t_R chain2_reg (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[2]), .QN(scan_out[2]));
   SDFHx1_ASAP7_75t_R chain3_reg (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[3]), .QN(scan_out[3]));
   SDFHx1_ASAP7_75t_R chain4_reg (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[4]), .QN(scan_out[4]));

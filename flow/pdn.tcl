@@ -83,4 +83,84 @@ foreach orient {R0 MY} {
 }
 
 pdngen
+
+# pdngen trims a strap to the edge of its last via. On the 24 nm M5 straps that leaves the
+# M5-M6 via with no enclosure at the strap's end, and the kit's deck wants 11 nm on two
+# opposite sides (V5.M5.EN.1, run r07). Each such end is lengthened by 22 nm.
+set enclosure [expr {round(0.022 * $dbu)}]
+set lengthened 0
+set all_straps [dict create]
+set all_vias [dict create]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M5"} {
+          lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict set all_straps $net_name $straps
+  dict set all_vias $net_name $vias
+}
+
+# an end is lengthened only where no other strap on its track comes within 60 nm
+proc clear_of_others {own x0 y0 x1 y1} {
+  global all_straps
+  set margin [expr {round(0.060 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach net_name {VDD VSS} {
+    foreach strap [dict get $all_straps $net_name] {
+      if {$strap eq $own} {
+        continue
+      }
+      lassign $strap swire sx0 sy0 sx1 sy1
+      if {$sx0 > $x1 || $sx1 < $x0} {
+        continue
+      }
+      if {$sy0 < $y1 + $margin && $sy1 > $y0 - $margin} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set kept 0
+foreach net_name {VDD VSS} {
+  foreach strap [dict get $all_straps $net_name] {
+    lassign $strap swire x0 y0 x1 y1
+    foreach via [dict get $all_vias $net_name] {
+      lassign $via vx0 vy0 vx1 vy1
+      if {$vx0 > $x1 || $vx1 < $x0 || $vy0 > $y1 || $vy1 < $y0} {
+        continue
+      }
+      if {$vy1 > $y1 - $enclosure / 2} {
+        if {[clear_of_others $strap $x0 $y1 $x1 [expr {$vy1 + $enclosure}]]} {
+          odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $x0 $y1 $x1 [expr {$vy1 + $enclosure}] STRIPE
+          dict lappend all_straps $net_name [list $swire $x0 $y1 $x1 [expr {$vy1 + $enclosure}]]
+          incr lengthened
+        } else {
+          incr kept
+        }
+      }
+      if {$vy0 < $y0 + $enclosure / 2} {
+        if {[clear_of_others $strap $x0 [expr {$vy0 - $enclosure}] $x1 $y0]} {
+          odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $x0 [expr {$vy0 - $enclosure}] $x1 $y0 STRIPE
+          dict lappend all_straps $net_name [list $swire $x0 [expr {$vy0 - $enclosure}] $x1 $y0]
+          incr lengthened
+        } else {
+          incr kept
+        }
+      }
+    }
+  }
+}
+puts "pdn: $lengthened M5 strap ends lengthened past their last via, $kept left for a strap within 60 nm"
 write_stage pdn

@@ -27,9 +27,10 @@ puts "failing hold endpoints before the ECO: [sta::endpoint_violation_count min]
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/setup_before.rpt
 
 # Threshold swaps only. The three flavours of a cell share one layout outline and pin
-# shapes, so every cell keeps its place and every wire stands, and the routing is not
-# touched. An incremental detailed route on this design stopped with open nets and a
-# segmentation fault (run r05).
+# shapes, so every cell keeps its place and every wire stands. This session only chooses
+# the swaps: the global router, which the swaps need in their incremental state here, takes
+# the wires off every net of a swapped cell at its end (197 open nets in run r08). The
+# swaps are written to a list, and eco_apply.tcl makes them on the routed database.
 set masters_before [dict create]
 set nets_before [dict create]
 foreach inst [$block getInsts] {
@@ -94,10 +95,17 @@ if {[llength [$block getInsts]] != [dict size $masters_before]} {
 }
 puts "eco: $swapped cells swapped in threshold, none added, removed or resized"
 
-check_placement -verbose
-write_stage eco
+set list [open $build_dir/eco/swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    puts $list [list $name [[$inst getMaster] getName]]
+  }
+}
+close $list
+puts "eco: swaps written to $build_dir/eco/swaps.txt"
 
-# reports on the unchanged wiring
+# reports on the extracted wiring with the swaps made
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

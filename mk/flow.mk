@@ -13,7 +13,7 @@ STITCH_INPUTS = flow/stitch.tcl $(PLACE_INPUTS)
 CTS_INPUTS = flow/cts.tcl $(STITCH_INPUTS)
 GRT_INPUTS = flow/grt.tcl $(CTS_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
-ECO_INPUTS = flow/eco.tcl $(ROUTE_INPUTS)
+ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
 
 .SECONDEXPANSION:
@@ -74,7 +74,8 @@ $(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/grt/icb
 $(BUILD)/eco/icb.odb: $$(call stamp,eco,$$(ECO_INPUTS)) | $(BUILD)/route/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 || { tail -n 20 $(@D)/eco.out; exit 1; }
-	@grep -h '^eco: written' $(@D)/eco.log
+	$(OPENROAD) -log $(@D)/eco_apply.log flow/eco_apply.tcl > $(@D)/eco_apply.out 2>&1 || { tail -n 20 $(@D)/eco_apply.out; exit 1; }
+	@grep -h '^eco_apply: \|^eco: written' $(@D)/eco_apply.log
 
 $(BUILD)/final/icb.odb: $$(call stamp,final,$$(FINAL_INPUTS)) | $(BUILD)/eco/icb.odb
 	mkdir -p $(@D)

@@ -185,7 +185,7 @@ Pins on M5, off the reserved tracks.
      - ``clk`` (15:0), ``pclk`` (16)
      - 40% of the period
 
-The north edge has no pins. In ``func``, ``scan_en`` is held low and ``scan_in`` is not read.
+The north edge has no pins. In ``func``, ``scan_en`` is held low, ``scan_in`` is not read and ``scan_out`` is 0.
 
 Links
 -----

@@ -780,8 +780,10 @@ the chains. There are 17 chains, stitched by location after placement: 16 on ``c
 ``scan_in[k]`` to ``scan_out[k]``. The flops of each clock are ordered along a serpentine over horizontal bands of
 4.32 um, and the ``clk`` order is cut into 16 chains of equal length, so that each chain covers a compact stretch of the
 core. ``SDFH`` has only an inverted output, so every stage of a chain inverts. No chain ends on a synchronizer's first
-stage. ``SE`` of every scan flop and of every clock gate is on ``scan_en``, which opens every gate during shift. The own
-script ``scan_shift`` shifts a pattern through every chain of the final netlist.
+stage. ``SE`` of every scan flop and of every clock gate is on ``scan_en``, which opens every gate during shift. Each
+``scan_in`` port meets a buffer, and each chain reaches its ``scan_out`` through an AND gate with ``scan_en``, so that
+``scan_out`` is 0 in function although the last flop of a chain may have no reset. The own script ``scan_shift``
+shifts a pattern through every chain of the final netlist.
 
 Decision-loop budget
 --------------------

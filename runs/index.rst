@@ -78,6 +78,36 @@ something follows the table.
      - not run
      - 11,598
      - 46,241
+   * - r07
+     - 6804e10, flow of 98f15ff, from a clean checkout
+     - make signoff: routing, GDS, the whole sign-off run and the own scripts
+     - -49
+     - -0.59
+     - -2.1
+     - 0
+     - 0 from the router; 2 from the kit's deck
+     - 21,947 die
+     - 50,438
+   * - r08
+     - fce6ca3 (write mask at ones), flow of 049a3a0, from a clean checkout
+     - make signoff, with an ECO stage that took the wires off 197 nets
+     - +0.6 before the ECO, not judged after it
+     - 0
+     - not judged
+     - 0
+     - 0 from the router; not judged after the ECO
+     - 21,947 die
+     - not counted
+   * - r09
+     - fce6ca3 (RTL freeze), flow of b1d70fc through routing and 49ab28f from the ECO stage
+     - make signoff: routing, threshold-swap ECO, GDS, the whole sign-off run and the own scripts
+     - +20.5
+     - 0
+     - -2.6
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 51,914
 
 Records
 -------
@@ -90,3 +120,7 @@ Records
    r04-first-clock-tree
    r05-routed
    r06-input-registers
+   r07-clean-checkout
+   r08-mask-and-eco
+   r09-signoff
+   rtl-freeze

@@ -9,8 +9,9 @@ and an APB port on its own 100 MHz clock. The specification is in doc/.
 <img src="runs/r09-routed.png" width="200" alt="routed ICB, run r09: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
 
 The design is not signed off. It is routed, with a GDS and the hand-off views, and RTL freeze is declared. The
-whole sign-off run of `make signoff` (run r09) leaves three checks open, each listed in signoff/pending: one hold
-path of 2.6 ps, clock slew at TT, and one slew of 322.5 ps against 320.
+whole sign-off run of `make signoff` (run r09) leaves three checks open: one hold path of 2.6 ps, clock slew at TT,
+and one slew of 322.5 ps against 320. Two own scripts fail, `trunk_layers` and `clock_skew`. Each miss is listed in
+signoff/pending.
 
 ## Targets and results
 

@@ -35,7 +35,8 @@ Sign-off
 ``crossings`` and ``drc`` failed only on their pending rows, which now judge nothing and have been removed. The
 deck ran on 50 of the die's 247 windows, as it does in every run, and found no marker beyond a stock block's classes.
 ``record`` failed because setup and the endpoint counts moved from r05's recorded figures. ``signoff run --only
-slack,placement,routing,power,size,bench --record`` on this build wrote r09's figures into runs/signoff.csv.
+slack,placement,routing,power,size,bench --record`` and ``--only constrained,exceptions --record`` on this build
+wrote r09's figures into runs/signoff.csv.
 
 .. list-table:: r07 against r09
    :header-rows: 1

@@ -8,7 +8,7 @@ icb,bench_sync_latency_cycles,11
 icb,cell_area_um2,7124.23
 icb,core_area_um2,20659.3
 icb,die_area_um2,21947
-icb,excepted_endpoints,352
+icb,excepted_endpoints,344
 icb,exceptions,16
 icb,hold_slack_ns,-0.002645
 icb,max_delays_ns,11.176
@@ -16,5 +16,5 @@ icb,period_ns,1.176
 icb,power_mw,39.1689
 icb,setup_slack_ns,0.020516
 icb,synth_cells,44394
-icb,timed_endpoints,36308
+icb,timed_endpoints,33811
 icb,wire_length_um,354381

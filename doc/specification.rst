@@ -763,8 +763,14 @@ The tree is built in the flow's clock-tree stage as follows:
 * The register files' clock pins are taken off their nets while the tree is built, because the tree builder would
   otherwise give them a macro tree of their own, clocked apart from the flops that feed and read them. Each is then
   connected to the nearest leaf net of its own branch.
-* The buffers are RVT ``BUFx4`` to ``BUFx16f``, with ``BUFx24`` at the root, in clusters of at most 30 sinks within
-  60 um.
+* The buffers are RVT ``BUFx4`` to ``BUFx16f``, with ``BUFx24`` at the root, in leaf clusters of at most 20 sinks
+  within 30 um. A leaf net's slew at TT is set mostly by its wire: clusters of 30 sinks within 60 um reached 93 ps
+  at TT against the limit of 60 ps.
+* After the tree is built, early leaves are delayed toward the mean arrival. A leaf whose clock pins arrive on average
+  more than 20 ps before the mean of all ``clk`` clock pins at SS gets a ``BUFx4`` in front of its leaf buffer, in up
+  to three rounds. Where the early pins hang on a net that also feeds further buffers, only those pins move behind
+  the new buffer. The arrivals are estimated from placement with the clock wire on M5, which of the placement
+  estimates came nearest to sign-off's arrivals on the routed design (run r09).
 * Trunk nets, every clock net that does not only clock registers and register files, are routed on M6 and M7, and leaf
   nets on the signal layers.
 
@@ -776,10 +782,12 @@ Scan
 
 Every flop is a scan flop (``SDFH``), swapped for its functional twin after the grid is built, except the four flops of
 the two reset synchronizers. Those have an asynchronous clear, for which the kit has no scan flop, and they stay out of
-the chains. There are 17 chains, stitched by location after placement: 16 on ``clk`` and one on ``pclk``, from
-``scan_in[k]`` to ``scan_out[k]``. The flops of each clock are ordered along a serpentine over horizontal bands of
-4.32 um, and the ``clk`` order is cut into 16 chains of equal length, so that each chain covers a compact stretch of the
-core. ``SDFH`` has only an inverted output, so every stage of a chain inverts. No chain ends on a synchronizer's first
+the chains. There are 17 chains: 16 on ``clk`` and one on ``pclk``, from ``scan_in[k]`` to ``scan_out[k]``. They are
+stitched twice. After placement the flops of each clock are ordered along a serpentine over horizontal bands of
+4.32 um. Once the clock tree is built they are stitched again in the order of the tree, because a link between two
+distant leaves is a hold path in shift. The leaf clusters (the flops on one leaf net) are taken along a serpentine of
+their centres over bands of 21.6 um, and within a cluster each flop links to its nearest unvisited neighbour, starting
+beside the previous cluster's last flop. The ``clk`` order is cut into 16 chains of equal length. ``SDFH`` has only an inverted output, so every stage of a chain inverts. No chain ends on a synchronizer's first
 stage. ``SE`` of every scan flop and of every clock gate is on ``scan_en``, which opens every gate during shift. Each
 ``scan_in`` port meets a buffer, and each chain reaches its ``scan_out`` through an AND gate with ``scan_en``, so that
 ``scan_out`` is 0 in function although the last flop of a chain may have no reset. The own script ``scan_shift``

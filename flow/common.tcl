@@ -39,6 +39,17 @@ set repair_passes 10
 # the difference between the flow's extraction and sign-off's
 set hold_margin 10
 
+# Paths from the scan inputs take a wider hold margin. In run r09 the flow's extraction read a
+# scan input's path to its first flop at least 12.6 ps longer than sign-off's did (10 ps of
+# margin, then 2.6 ps short), so these paths are repaired with 15 ps more, 25 ps in all. They
+# carry no functional path, so the delay costs no setup slack; on the functional inputs the
+# same margin cost up to 110 ps of setup at global route.
+set port_hold_margin 15
+
+# Slew is repaired to 10% under the limit: run r09 found one pin at 322.5 ps against 320 ps
+# that the flow had read within it.
+set slew_margin 10
+
 # padded masters: scan flops and cells with five or more signal pins
 set padded_flops {SDF*}
 set padding_sites 1
@@ -135,6 +146,15 @@ proc read_constraints {} {
   if {[llength $warnings] > 0} {
     check_failed constraints $warnings
   }
+}
+
+# The scan inputs' minimum input delays are lowered by the port margin while hold is repaired,
+# and the constraints are read again afterwards.
+proc tighten_port_hold {margin} {
+  set early [expr {-$margin}]
+  set_input_delay {*}$::outside -min $early [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+  set_input_delay {*}$::apb_outside -min $early [get_ports {scan_in[16]}]
+  puts "port hold margin: scan inputs' minimum input delays at $early ps while hold is repaired"
 }
 
 # The resets are asynchronous and carry only a maximum delay to their synchronizers.

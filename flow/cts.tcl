@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 
 # hold is repaired at both corners from here on
 read_stage_corners stitch {SS FF}
@@ -43,12 +44,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $resized clock gates sized to $gate_master"
 
-# RVT clock buffers, the trunk driven by the largest. Large clusters keep the branches shallow.
-# No dummy loads: every cell has a load.
+# RVT clock buffers, the trunk driven by the largest. No dummy loads: every cell has a load.
+# A leaf net's slew at TT is set by its wire more than by its buffer: 60 um of M2 and M3 with
+# 30 sinks gave up to 93 ps against 60, so leaf clusters hold 20 sinks within 30 um.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set root_buffer BUFx24_ASAP7_75t_R
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 
 # the leaf nets below a clock net, found through clock buffers
@@ -151,54 +153,14 @@ dict for {key iterms} $macro_pins {
 global_connect
 puts "cts: $macro_buffers register files clocked by a buffer of their own"
 
-# The constraints are read again on the built tree, so that the port delays follow the mean
-# arrival at the registers.
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-detailed_placement
+# A chain link between two distant leaves is a hold path in shift, so the chains are stitched
+# again in the order of the built tree.
+stitch_by_tree 16 21.6
+global_connect
 
+# The repairs run in a session of their own, on the written tree: after the chains' cells
+# are removed here, the resizer's view of the netlist is stale and repair_design crashes.
+detailed_placement
 file mkdir $build_dir/cts
 write_db $build_dir/cts/tree.odb
-report_clock_skew -setup
-
-puts "setup before repair:"
-report_worst_slack -max
-report_tns
-puts "hold before repair:"
-report_worst_slack -min
-
-# setup first, LVT offered as at placement, then hold with the delay cells free
-unset_dont_use [get_lib_cells *_ASAP7_75t_L]
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $dont_use
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
-
-# Scan shift paths are repaired for hold too: scan_en is freed, since in shift the chain links
-# run on the same tree.
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $dont_use
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_supply
-write_stage cts
-
-# reports
-estimate_parasitics -placement
-set report_dir $build_dir/cts/reports
-file mkdir $report_dir
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "failing setup endpoints: [sta::endpoint_violation_count max]"
-puts "failing hold endpoints: [sta::endpoint_violation_count min]"
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/hold.rpt
-report_clock_skew -setup > $report_dir/skew.rpt
+puts "cts: tree written after [expr {[clock seconds] - $stage_start}] s"

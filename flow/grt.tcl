@@ -39,12 +39,13 @@ puts "hold at global route before repair:"
 report_worst_slack -min
 unset_dont_use [get_lib_cells *_ASAP7_75t_L]
 set_dont_use $dont_use
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+tighten_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
+read_constraints
 set_dont_use $dont_use
 
 # repaired cells are legalized among the fillers, and the touched nets routed again

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 
 read_stage place
 read_constraints
@@ -11,34 +12,6 @@ set block [ord::get_db_block]
 set clk_chains 16
 set pclk_chain 16
 set band_height 4.32
-
-# the clock port behind a flop, through clock gates and buffers
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[$driver getInst] getMaster]
-    set input ""
-    foreach pin {CLK A} {
-      set candidate [[$driver getInst] findITerm $pin]
-      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
-        set input $candidate
-        break
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
 
 set flops(clk) {}
 set flops(pclk) {}
@@ -59,23 +32,6 @@ if {[llength $unknown] > 0} {
 }
 puts "stitch: [llength $flops(clk)] scan flops on clk, [llength $flops(pclk)] on pclk"
 
-# Flops are ordered along a serpentine over horizontal bands, so that each chain is a compact
-# stretch of the core and every link is short.
-proc serpentine {insts band} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
-}
-
 set band [expr {int($band_height * [$block getDbUnitsPerMicron])}]
 set ordered_clk [serpentine $flops(clk) $band]
 set chains {}
@@ -88,9 +44,6 @@ for {set k 0} {$k < $clk_chains} {incr k} {
 lappend chains [serpentine $flops(pclk) $band]
 
 # A chain never ends on a synchronizer's first stage: the last two flops change places.
-proc first_stage {inst} {
-  return [string match {*sync*first*} [$inst getName]]
-}
 set reordered 0
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]

@@ -1,4 +1,4 @@
-.PHONY: floorplan pdn scan place stitch cts grt route eco final gds views check-floorplan layout-picture
+.PHONY: floorplan pdn scan place stitch cts grt route eco final gds views check-floorplan layout-picture tree-report hold-cells trunk-picture
 
 OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(THREADS)
 
@@ -9,8 +9,8 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/common.tcl flow/platform.tcl $(BUILD)
 PDN_INPUTS = flow/pdn.tcl $(FLOORPLAN_INPUTS)
 SCAN_INPUTS = flow/scan_swap.tcl $(PDN_INPUTS)
 PLACE_INPUTS = flow/place.tcl $(SCAN_INPUTS) constraints/icb_func.sdc
-STITCH_INPUTS = flow/stitch.tcl $(PLACE_INPUTS)
-CTS_INPUTS = flow/cts.tcl $(STITCH_INPUTS)
+STITCH_INPUTS = flow/stitch.tcl flow/chains.tcl $(PLACE_INPUTS)
+CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
 GRT_INPUTS = flow/grt.tcl $(CTS_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
 ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
@@ -59,7 +59,9 @@ $(BUILD)/stitch/icb.odb: $$(call stamp,stitch,$$(STITCH_INPUTS)) | $(BUILD)/plac
 $(BUILD)/cts/icb.odb: $$(call stamp,cts,$$(CTS_INPUTS)) | $(BUILD)/stitch/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > $(@D)/cts.out 2>&1 || { tail -n 20 $(@D)/cts.out; exit 1; }
-	@grep -h '^cts: written' $(@D)/cts.log
+	$(OPENROAD) -log $(@D)/cts_repair.log flow/cts_repair.tcl > $(@D)/cts_repair.out 2>&1 || { tail -n 20 $(@D)/cts_repair.out; exit 1; }
+	@grep -h '^chains: .*removed\|^cts: tree written' $(@D)/cts.log
+	@grep -h '^cts: written' $(@D)/cts_repair.log
 
 $(BUILD)/grt/icb.odb: $$(call stamp,grt,$$(GRT_INPUTS)) | $(BUILD)/cts/icb.odb
 	mkdir -p $(@D)
@@ -106,3 +108,17 @@ check-floorplan: $(BUILD)/place/icb.odb
 
 layout-picture: $(BUILD)/place/icb.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place/icb.odb $(BUILD)/place/icb.png
+
+# reports for the run records: the tree's slew and gate enables, the hold cells by path kind,
+# and a picture of the trunk wiring
+REPORT_DB ?= $(BUILD)/final/icb.odb
+
+tree-report:
+	CHECK_DB=$(REPORT_DB) CORNER=TT $(OPENROAD) scripts/tree_report.tcl | grep '^tree_report'
+	CHECK_DB=$(REPORT_DB) CORNER=SS $(OPENROAD) scripts/tree_report.tcl | grep '^tree_report'
+
+hold-cells:
+	CHECK_DB=$(REPORT_DB) $(OPENROAD) scripts/hold_cells.tcl | grep '^hold_cells'
+
+trunk-picture:
+	$(PYTHON_EXE) scripts/trunk_picture.py $(REPORT_DB) $(BUILD)/final/trunk.png

@@ -756,6 +756,12 @@ hang on the register tree. The registers at the ports sit on branches that the t
 holds them within 5% of the period or 30 ps of the mean arrival (DR-20). ``pclk`` enters beside ``clk`` on M6 and runs
 on M6 and M7 to the south region.
 
+The rule on M6 and M7 governs the nets above the last buffer level, whose pins are still cell pins on M1. Such a
+net reaches each of its pins by a via stack from M6, and the stack's vias and the metal that joins them on M2 to M5
+count as reaching the pin when they lie wholly within 0.2 um of the pin's box. That is about three M6 pitches, enough
+for the offsets between the tracks of M2 to M6 and for no wire that runs between two pins. This window is fixed and
+is the one that ``trunk_layers`` applies. A pin under a pair of M6 supply straps has no free M6 track within it.
+
 The tree is built in the flow's clock-tree stage as follows:
 
 * Every clock gate is sized to ``ICGx4_ASAP7_75t_R`` before the tree, so that it drives its branch with few buffer

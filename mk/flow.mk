@@ -1,4 +1,4 @@
-.PHONY: floorplan pdn scan place stitch cts grt route eco final gds views check-floorplan layout-picture tree-report hold-cells trunk-picture
+.PHONY: floorplan pdn scan place stitch cts grt route eco final gds views check-floorplan layout-picture tree-report cell-count trunk-picture
 
 OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(THREADS)
 
@@ -109,7 +109,7 @@ check-floorplan: $(BUILD)/place/icb.odb
 layout-picture: $(BUILD)/place/icb.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place/icb.odb $(BUILD)/place/icb.png
 
-# reports for the run records: the tree's slew and gate enables, the hold cells by path kind,
+# reports for the run records: the tree's slew and gate enables, the cell count with its parts,
 # and a picture of the trunk wiring
 REPORT_DB ?= $(BUILD)/final/icb.odb
 
@@ -117,8 +117,8 @@ tree-report:
 	CHECK_DB=$(REPORT_DB) CORNER=TT $(OPENROAD) scripts/tree_report.tcl | grep '^tree_report'
 	CHECK_DB=$(REPORT_DB) CORNER=SS $(OPENROAD) scripts/tree_report.tcl | grep '^tree_report'
 
-hold-cells:
-	CHECK_DB=$(REPORT_DB) $(OPENROAD) scripts/hold_cells.tcl | grep '^hold_cells'
+cell-count:
+	CHECK_DB=$(REPORT_DB) $(OPENROAD) scripts/cell_count.tcl | grep '^cell_count'
 
 trunk-picture:
 	$(PYTHON_EXE) scripts/trunk_picture.py $(REPORT_DB) $(BUILD)/final/trunk.png

@@ -66,7 +66,20 @@ if {[catch {
   set count(port) 0
   set count(chain) 0
   set count(functional) 0
+  set cells 0
+  set ties 0
+  set tree 0
   foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match TIE* [$master getName]]} {
+      incr ties
+    } elseif {[regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match ICG* [$master getName]]} {
+      incr tree
+    }
     if {![string match hold* [$inst getName]]} {
       continue
     }
@@ -88,8 +101,9 @@ if {[catch {
   }
   set total [expr {$count(port) + $count(chain) + $count(functional)}]
 } message]} {
-  puts "hold_cells: FAIL $message"
+  puts "cell_count: FAIL $message"
   exit 1
 }
-puts "hold_cells: $database"
-puts "hold_cells: $total hold cells, $count(chain) on chain links, $count(port) on port paths, $count(functional) on functional paths"
+puts "cell_count: $database"
+puts "cell_count: $cells standard cells, taps and filler aside: $total hold cells, $ties tie cells, $tree clock tree buffers and gates, [expr {$cells - $total - $ties - $tree}] others"
+puts "cell_count: hold cells $count(chain) on chain links, $count(port) on port paths, $count(functional) on functional paths"

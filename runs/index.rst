@@ -108,6 +108,36 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 51,914
+   * - r10
+     - r09's global route, trunk nets routed alone in three ways
+     - detailed routing of the trunk nets alone, judged by trunk_layers
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 and 258 from the router
+     - 21,947 die
+     - 51,914
+   * - r11
+     - fce6ca3, flow of 3dc522f, stage by stage in the working build
+     - make signoff: tree with leaf balancing, chains by the tree, routing, ECO, GDS, sign-off and own scripts
+     - +20.5
+     - 0
+     - +3.4
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,540
+   * - r12
+     - fce6ca3, flow of 83508bb, clean checkout
+     - make signoff, every stage to GDS, the whole sign-off run and the own scripts
+     - +11.3
+     - 0
+     - +2.6
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 51,063
 
 Records
 -------
@@ -123,4 +153,7 @@ Records
    r07-clean-checkout
    r08-mask-and-eco
    r09-signoff
+   r10-trunk-attempts
+   r11-tree-and-chains
+   r12-clean-signoff
    rtl-freeze

@@ -100,7 +100,9 @@ Scan
 The block has 17 scan chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``pclk``
 (``scan_in[16]`` to ``scan_out[16]``). Both clocks shift at 10 ns in the ``shift`` mode. ``scan_en`` drives the scan
 flops and also the test enable of every clock gate, so that every gate is open while it is high. In ``func``,
-``scan_en`` must be held low. The chain lengths are in the scan report of the build.
+``scan_en`` must be held low. The ``clk`` chains hold 459 or 460 flops each and the ``pclk`` chain 75. The order
+within each chain follows the clock tree and is listed in the clock-tree stage's log (``build/cts/cts.log``, lines
+that begin with ``chains:``) and in the final netlist.
 
 Open items
 ----------

@@ -53,6 +53,71 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder leaves a leaf buffer at the branch point of its level, which on a gated
+# branch can lie 20 to 50 um from the cluster that it drives (run r12: 80 leaf buffers more
+# than 10 um outside their sinks' box). The leaf net, with all its sinks, then carries that
+# distance as wire, and two such nets gave the clock slew at TT of up to 116 ps. Each leaf
+# buffer outside its sinks' box by more than leaf_reach is moved to the nearest point 2 um
+# inside that box, so that the long wire is on the parent net, which drives a few buffer
+# inputs, and the parent wire grows no more than the leaf wire shrinks.
+set leaf_reach 5.0
+proc place_leaf_drivers {block reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inset [expr {2 * $dbu}]
+  set moved 0
+  set distance 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDF* [$master getName]]} {
+        incr registers
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    lassign [list [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]] x0 x1 y0 y1
+    set box [$inst getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outside [expr {max($x0 - $dx, $dx - $x1, 0) + max($y0 - $dy, $dy - $y1, 0)}]
+    if {$outside <= $reach * $dbu} {
+      continue
+    }
+    set x [expr {min(max($dx, $x0 + $inset), $x1 - $inset) - [$box getDX] / 2}]
+    set y [expr {min(max($dy, $y0 + $inset), $y1 - $inset) - [$box getDY] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    set distance [expr {$distance + $outside / double($dbu)}]
+  }
+  puts [format "cts: %d leaf buffers moved into their sinks' box, %.1f um outside it on average" \
+    $moved [expr {$moved > 0 ? $distance / $moved : 0.0}]]
+}
+place_leaf_drivers $block $leaf_reach
+
 # the leaf nets below a clock net, found through clock buffers
 proc leaf_nets {net} {
   set leaves {}

@@ -1,7 +1,9 @@
 .PHONY: trunk-layers padding reserved-tracks utilization clock-skew
-.PHONY: check-trunk-layers-bad check-padding-bad check-reserved-tracks-bad check-utilization-bad check-clock-skew-bad
+.PHONY: check-trunk-layers-bad check-padding-bad check-reserved-tracks-bad check-reserved-tracks-abstract-bad
+.PHONY: check-utilization-bad check-clock-skew-bad
 
 LAYOUT_DB ?= $(BUILD)/final/icb.odb
+LAYOUT_LEF ?= $(BUILD)/final/icb.lef
 CLOCK_DB ?= $(BUILD)/final/icb.odb
 SYNTH_NETLIST ?= $(BUILD)/synth/icb.v
 CHECK_REPORTS ?= $(BUILD)/checks
@@ -9,9 +11,10 @@ CHECK_BAD ?= $(BUILD)/checks/bad
 CHECK_OPENROAD = BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(THREADS)
 
 # $(call layout_check,SCRIPT,DATABASE,ENVIRONMENT,REPORT,FOLDER): a check passes only on exit
-# status 0 with its own PASS line, so a crash or a missing verdict fails.
+# status 0 with its own PASS line, so a crash or a missing verdict fails. The old log is removed
+# first, so that a crash before the log is written cannot show the last run's verdict.
 define layout_check
-mkdir -p $(5) && \
+mkdir -p $(5) && rm -f $(5)/$(4).log && \
 CHECK_DB=$(2) REPORT_DIR=$(5) $(3) $(CHECK_OPENROAD) -log $(5)/$(4).log scripts/$(1).tcl > /dev/null; \
 status=$$?; \
 verdict=$$(grep -h '^$(1): ' $(5)/$(4).log | tail -n 1); \
@@ -20,10 +23,11 @@ echo "$${verdict:-$(1): FAIL no verdict, openroad exit status $$status}"; \
 endef
 
 # $(call bad_case,SCRIPT,CASE,DATABASE,ENVIRONMENT,REPORT): the case script plants one fault in
-# a copy of the database and names the lines that the report must then hold.
+# a copy of the database, or in the abstract beside it, and names the lines that the report must
+# then hold.
 define bad_case
 mkdir -p $(CHECK_BAD)
-CHECK_DB=$(3) BAD_DB=$(CHECK_BAD)/$(2).odb BAD_EXPECT=$(CHECK_BAD)/$(2).expect \
+CHECK_DB=$(3) BAD_DB=$(CHECK_BAD)/$(2).odb BAD_LEF=$(CHECK_BAD)/$(2).lef BAD_EXPECT=$(CHECK_BAD)/$(2).expect \
   $(CHECK_OPENROAD) -log $(CHECK_BAD)/$(2)_plant.log tests/cases/$(2).tcl > /dev/null || { tail -n 20 $(CHECK_BAD)/$(2)_plant.log; exit 1; }
 @grep -h '^planted: ' $(CHECK_BAD)/$(2)_plant.log
 @! { $(call layout_check,$(1),$(CHECK_BAD)/$(2).odb,$(4),$(5),$(CHECK_BAD)/$(2)); }
@@ -40,7 +44,7 @@ padding:
 	@$(call layout_check,padding,$(LAYOUT_DB),,padding,$(CHECK_REPORTS))
 
 reserved-tracks:
-	@$(call layout_check,reserved_tracks,$(LAYOUT_DB),,reserved_tracks,$(CHECK_REPORTS))
+	@$(call layout_check,reserved_tracks,$(LAYOUT_DB),CHECK_LEF=$(LAYOUT_LEF),reserved_tracks,$(CHECK_REPORTS))
 
 utilization:
 	@$(call layout_check,utilization,$(LAYOUT_DB),NETLIST=$(SYNTH_NETLIST),utilization,$(CHECK_REPORTS))
@@ -58,7 +62,10 @@ check-padding-bad:
 	$(call bad_case,padding,padding_neighbour,$(LAYOUT_DB),,padding)
 
 check-reserved-tracks-bad:
-	$(call bad_case,reserved_tracks,reserved_tracks_strap,$(LAYOUT_DB),,reserved_tracks)
+	$(call bad_case,reserved_tracks,reserved_tracks_strap,$(LAYOUT_DB),CHECK_LEF=$(LAYOUT_LEF),reserved_tracks)
+
+check-reserved-tracks-abstract-bad:
+	$(call bad_case,reserved_tracks,reserved_tracks_bloated,$(LAYOUT_DB),CHECK_LEF=$(CHECK_BAD)/reserved_tracks_bloated.lef,reserved_tracks)
 
 check-utilization-bad:
 	$(call bad_case,utilization,utilization_outline,$(LAYOUT_DB),NETLIST=$(SYNTH_NETLIST),utilization)

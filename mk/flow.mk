@@ -29,7 +29,10 @@ route: $(BUILD)/route/icb.odb
 eco: $(BUILD)/eco/icb.odb
 final: $(BUILD)/final/icb.odb
 gds: $(BUILD)/final/icb.gds
-views: gds $(foreach corner,SS TT FF,$(BUILD)/final/icb_$(corner).lib) $(BUILD)/final/icb_func.sdc $(BUILD)/final/icb_shift.sdc
+CORNERS := SS TT FF
+MODELS := $(foreach corner,$(CORNERS),$(BUILD)/final/icb_$(corner).lib $(BUILD)/final/icb_shift_$(corner).lib)
+SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(BUILD)/final/icb_$(mode)_$(corner).sdc))
+views: gds $(MODELS) $(SDC_VIEWS)
 
 $(BUILD)/floorplan/icb.odb: $$(call stamp,floorplan,$$(FLOORPLAN_INPUTS)) | $(BUILD)/synth/icb.v
 	mkdir -p $(@D)
@@ -97,11 +100,20 @@ $(BUILD)/final/icb.gds: $(BUILD)/final/icb.odb
 	  -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 
-$(BUILD)/final/icb_%.lib: $(BUILD)/final/icb.odb
-	CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log flow/timing_model.tcl > /dev/null || { tail -n 20 $(@D)/timing_model_$*.log; exit 1; }
+# one model for each mode and corner, from that corner's hand-off SDC; the functional models
+# keep their old names, icb_SS.lib and so on
+$(BUILD)/final/icb_shift_%.lib: $(BUILD)/final/icb_shift_%.sdc flow/timing_model.tcl
+	MODE=shift CORNER=$* $(OPENROAD) -log $(@D)/timing_model_shift_$*.log flow/timing_model.tcl > /dev/null || { tail -n 20 $(@D)/timing_model_shift_$*.log; exit 1; }
+	@grep -h '^timing model: ' $(@D)/timing_model_shift_$*.log
 
-$(BUILD)/final/icb_%.sdc: constraints/icb_%.sdc
-	cp $< $@
+$(BUILD)/final/icb_%.lib: $(BUILD)/final/icb_func_%.sdc flow/timing_model.tcl
+	MODE=func CORNER=$* $(OPENROAD) -log $(@D)/timing_model_func_$*.log flow/timing_model.tcl > /dev/null || { tail -n 20 $(@D)/timing_model_func_$*.log; exit 1; }
+	@grep -h '^timing model: ' $(@D)/timing_model_func_$*.log
+
+# hand-off SDC with every figure resolved, icb_MODE_CORNER.sdc
+$(BUILD)/final/icb_%.sdc: $(BUILD)/final/icb.odb constraints/icb_$$(word 1,$$(subst _, ,$$*)).sdc flow/handoff_sdc.tcl flow/common.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -log $(@D)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null || { tail -n 20 $(@D)/handoff_sdc_$*.log; exit 1; }
+	@grep -h '^hand-off sdc: ' $(@D)/handoff_sdc_$*.log
 
 check-floorplan: $(BUILD)/place/icb.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

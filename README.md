@@ -102,3 +102,5 @@ one target for each stage (`synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch
 `final`; the ECO stage swaps cell thresholds on the routed database to repair setup, and touches no wire), `make check-NAME-bad` for each own script, `make layout-picture`, and the run-record reports `make tree-report`,
 `make cell-count` and `make trunk-picture` on `REPORT_DB` (the final database by default). A stage reruns when the content of its
 inputs changes. `build/` may be a link to a folder outside the checkout.
+
+`make handoff RUN=name` collects the hand-off views and the `trunk_layers`, `padding` and `reserved_tracks` reports in build/handoff/, with a list (FILES) of the commit, the run, each file's size and sha256 and each report's verdict.

@@ -53,6 +53,85 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 
+# A leaf whose sinks lie in two groups far apart (one register of an egress queue branch lay
+# 95 um from the other five of its leaf) is split at the widest gap along its longer side, and
+# the far group gets a copy of the leaf buffer on the same parent net. The leaf buffers are
+# then placed below, each in its own sinks' box.
+set split_gap 20.0
+proc split_leaves {block gap} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$registers == 0 || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set widest 0
+    set cut 0
+    for {set k 1} {$k < [llength $sinks]} {incr k} {
+      set step [expr {[lindex $sinks $k $axis] - [lindex $sinks [expr {$k - 1}] $axis]}]
+      if {$step > $widest} {
+        set widest $step
+        set cut $k
+      }
+    }
+    if {$widest <= $gap * $dbu} {
+      continue
+    }
+    set near [lrange $sinks 0 [expr {$cut - 1}]]
+    set far [lrange $sinks $cut end]
+    lassign [$inst getLocation] lx ly
+    if {abs([lindex $far 0 $axis] - ($axis == 1 ? $lx : $ly)) < abs([lindex $near end $axis] - ($axis == 1 ? $lx : $ly))} {
+      lassign [list $far $near] near far
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $far {
+      [lindex $sink 0] connect $copy_net
+    }
+    set fx [lsort -integer [lmap sink $far {lindex $sink 1}]]
+    set fy [lsort -integer [lmap sink $far {lindex $sink 2}]]
+    set middle [expr {[llength $fx] / 2}]
+    set box [$inst getBBox]
+    $copy setLocation [expr {[lindex $fx $middle] - [$box getDX] / 2}] [expr {[lindex $fy $middle] - [$box getDY] / 2}]
+    $copy setPlacementStatus PLACED
+    incr split
+    puts [format "cts: leaf %s split, %d sinks moved to a copy of its buffer across a gap of %.1f um" \
+      [$net getName] [llength $far] [expr {$widest / double($dbu)}]]
+  }
+  puts "cts: $split leaves split"
+}
+split_leaves $block $split_gap
+
 # The tree builder leaves a leaf buffer at the branch point of its level, which on a gated
 # branch can lie 20 to 50 um from the cluster that it drives (run r12: 80 leaf buffers more
 # than 10 um outside their sinks' box). The leaf net, with all its sinks, then carries that

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 
 read_stage_corners route {SS FF}
 set ::clock_tree_built 1
@@ -65,6 +66,52 @@ global_route -end_incremental
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
+# Clock spread. A register clock pin late by more than spread_trigger against the mean of the
+# flops' and register files' clock pins at SS gets its clock buffer swapped to LVT, which is
+# about 5 ps faster there. The own clock_skew check allows 58.8 ps (5% of the period); run r14
+# missed it by 0.7 ps on the two clock pins of one register file, behind a buffer 34 um from
+# its parent, and 8.8 ps below the limit leaves room for the mean to move.
+set spread_trigger 50.0
+set clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend clock_pins $iterm
+      }
+    }
+  } elseif {[string match SDF* [$master getName]]} {
+    lappend clock_pins [$inst findITerm CLK]
+  }
+}
+set arrivals {}
+foreach iterm $clock_pins {
+  if {[clock_root $iterm] ne "clk"} {
+    continue
+  }
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  lappend arrivals [list $iterm [get_property $pin arrival_max_rise]]
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+set spread_swaps 0
+foreach item $arrivals {
+  lassign $item iterm arrival
+  if {$arrival - $mean <= $spread_trigger} {
+    continue
+  }
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[regsub {^(BUF[^_]*_ASAP7_75t_)R$} $master {\1L} faster]} {
+    $driver swapMaster [[ord::get_db] findMaster $faster]
+    incr spread_swaps
+  }
+  puts [format "eco: %s/%s %.1f ps after the mean clock arrival %.1f ps, its buffer %s %s" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$arrival - $mean}] $mean [$driver getName] \
+    [expr {$master eq [[$driver getMaster] getName] ? "left as $master" : "swapped to [[$driver getMaster] getName]"}]]
+}
+puts "eco: $spread_swaps clock buffers swapped to LVT for the clock spread"
 
 set swapped 0
 foreach inst [$block getInsts] {

@@ -93,14 +93,18 @@ It runs `signoff run signoff/icb.toml --only lock,design,bench,coverage,mutants`
 place`, which stops on an unconstrained endpoint, an SDC object that matches nothing, a misplaced macro or an
 unconnected supply), the floorplan check, and `signoff run --early` on the placed database in both modes.
 
-`make signoff` rebuilds every stage to GDS with the hand-off views (`make views`: GDS, LEF, netlist, SPEF, timing
-models at SS, TT and FF, and the SDC of each mode), runs the whole `signoff run signoff/icb.toml`, and then the own
-scripts `trunk-layers`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`, `xprop`, `vt-mix`, `scan-shift` and
-`idle-power`. It takes about two and a half hours on 8 threads (r12: 144 minutes with other runs sharing the machine, detailed routing 80 of them). Other
-targets: `make bench` (quick Verilator runs), `make model`,
-one target for each stage (`synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `cts`, `grt`, `route`, `eco`,
-`final`; the ECO stage swaps cell thresholds on the routed database to repair setup, and touches no wire), `make check-NAME-bad` for each own script, `make layout-picture`, and the run-record reports `make tree-report`,
-`make cell-count` and `make trunk-picture` on `REPORT_DB` (the final database by default). A stage reruns when the content of its
-inputs changes. `build/` may be a link to a folder outside the checkout.
+`make signoff` rebuilds every stage to GDS with the hand-off views (`make views`: GDS, LEF abstract, netlist, SPEF,
+timing models of `func` and `shift` at SS, TT and FF, and the SDC of each mode and corner), runs the whole `signoff run
+signoff/icb.toml`, and then the own scripts `trunk-layers`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`,
+`xprop`, `vt-mix`, `scan-shift` and `idle-power`. It takes about two and a half hours on 8 threads, half of it in
+detailed routing. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`
+reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-readback`), and writes a list (FILES) of
+the commit, the run, each file's size and checksum and each report's verdict.
 
-`make handoff RUN=name` collects the hand-off views and the `trunk_layers`, `padding` and `reserved_tracks` reports in build/handoff/, with a list (FILES) of the commit, the run, each file's size and sha256 and each report's verdict.
+Other targets: `make bench` (quick Verilator runs), `make model`, one target for each stage (`synth`, `floorplan`,
+`pdn`, `scan`, `place`, `stitch`, `cts`, `grt`, `route`, `eco`, `final`; the ECO stage swaps cell thresholds on the
+routed database to repair setup, and touches no wire), `make check-NAME-bad` for each own script and for the readback,
+`make layout-picture`, the run-record reports `make tree-report`, `make cell-count` and `make trunk-picture` on
+`REPORT_DB` (the final database by default), and `make reports`, which prints the figures of the integration notes
+from a finished build. A stage reruns when the content of its inputs changes. `build/` may be a link to a folder
+outside the checkout.

@@ -138,6 +138,36 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 51,063
+   * - r13
+     - fce6ca3, flow of d4fa82a, clean checkout
+     - make signoff; leaf buffers moved into their sinks' box
+     - +10.8
+     - 0
+     - +2.9
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,829
+   * - r14
+     - fce6ca3, flow of cfe2f3d, clean checkout
+     - make signoff; leaves also split across gaps over 20 um
+     - +24.9
+     - 0
+     - +6.6
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,759
+   * - r15
+     - fce6ca3, flow of 61ea6ad, on r14's build
+     - make signoff from the ECO on; SIGNOFF PASS
+     - +24.9
+     - 0
+     - +6.6
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,759
 
 Records
 -------
@@ -156,4 +186,7 @@ Records
    r10-trunk-attempts
    r11-tree-and-chains
    r12-clean-signoff
+   r13-r14-leaf-buffers
+   r15-signoff
+   release-1.0
    rtl-freeze

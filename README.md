@@ -6,36 +6,38 @@ four egress channels. Syncs close an epoch, leave after every older operation, a
 clusters have acknowledged them. The block is one hardened level, `icb`, in ASAP7 at 850 MHz, with 20 register files
 and an APB port on its own 100 MHz clock. The specification is in doc/.
 
-<img src="runs/r12-routed.png" width="200" alt="routed ICB, run r12: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
+<img src="runs/r15-routed.png" width="200" alt="routed ICB, run r15: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
 
-The design is not signed off. It is routed, with a GDS and the hand-off views, and RTL freeze is declared. The
-whole sign-off run of `make signoff` from a clean checkout (run r12) leaves one check open, the clock slew at TT on 25
-of 7,436 clock pins. One own script fails, `trunk_layers`. Both misses are listed in signoff/pending.
+The block is signed off: `signoff run signoff/icb.toml` gives SIGNOFF PASS at `icb` on the routed design of run r15,
+and its release bars pass too (runs/release-1.0.rst). Every own script passes but `trunk_layers`, whose 3,336 trunk
+segments below M6 stand as a listed miss in signoff/pending after three attempts. RTL freeze is declared, and the
+hand-off package is built by `make handoff`.
 
 ## Targets and results
 
-Figures come from run r12 in runs/: `make signoff` from a clean checkout of 83508bb, every stage to GDS, the whole
-sign-off run and every own script. The RTL is that of fce6ca3, frozen.
+Figures come from run r15 in runs/: `make signoff` at 61ea6ad on the build of run r14 (a `make signoff` from a clean
+checkout of cfe2f3d), which reused every stage through detailed routing and rebuilt the ECO, the final stage, the
+views, the whole sign-off run and every own script. The RTL is that of fce6ca3, frozen.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at least 1.0 accepted a cycle | 1.0 | sign-off bench, test=workload |
 | sync latency behind an empty window | at most 12 cycles | 11 | sign-off bench, test=latency |
-| core clock, setup at SS with 5% OCV | 1.176 ns | met, +11.3 ps | r12, sign-off slack |
-| hold at SS, TT and FF | 8 ps uncertainty | met, +2.6 ps at FF | r12, sign-off slack |
-| port registers | within 5% of the period of the mean | 0 of 1,197 over, worst 39.9 ps | r12, sign-off clocks |
-| clock slew at TT | at most 60 ps | 25 of 7,436 pins over, worst 116.2 ps | r12, sign-off clocks |
-| register clock spread | within 5% of the period of the mean, SS and FF | SS 96.0 ps, FF 75.4 ps of flop spread, no pin over | r12, clock_skew |
-| slew, capacitance, fanout | Liberty's limits | met | r12, sign-off electrical |
-| SLVT share | at most 28% of cells | 0.54% (LVT 0.74%) | r12, vt_mix |
-| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r12, utilization |
-| cells | about 47,000 (estimate) | 51,063 routed: 2,584 hold cells, 1,538 tie cells, 964 clock tree buffers and gates, 45,977 others | r12, cell_count |
-| static IR drop | 2.5% a rail at SS | 0.64% on VDD at 39.6 mW (estimate: typical-only macro views) | r12, sign-off ir |
-| idle power | at most 15% of full load | SS 6.91%, TT 6.05%, FF 6.02% | r12, idle_power |
-| trunk layers | no exceptions | 2,881 segments of 380 trunk nets below M6 ([picture](runs/r12-trunk.png)) | r12, trunk_layers |
-| padding | no exceptions | none | r12, padding |
-| reserved tracks | no exceptions | none | r12, reserved_tracks |
-| DRC | no class beyond a stock block's | none, in the deck's 50 sampled windows of 247 | r12, sign-off drc |
+| core clock, setup at SS with 5% OCV | 1.176 ns | met, +24.9 ps | r15, sign-off slack |
+| hold at SS, TT and FF | 8 ps uncertainty | met, +6.6 ps at FF | r15, sign-off slack |
+| port registers | within 5% of the period of the mean | met, spread 28.8 ps | r15, sign-off clocks |
+| clock slew at TT | at most 60 ps | met, worst 47.5 ps | r15, sign-off clocks |
+| register clock spread | within 5% of the period of the mean, SS and FF | met, SS 82.7 ps and FF 55.2 ps of spread, no pin over | r15, clock_skew |
+| slew, capacitance, fanout | Liberty's limits | met | r15, sign-off electrical |
+| SLVT share | at most 28% of cells | 0.42% (LVT 0.64%) | r15, vt_mix |
+| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r15, utilization |
+| cells | about 47,000 (estimate) | 50,759 routed: 2,207 hold cells, 1,538 tie cells, 1,008 clock tree buffers and gates, 46,006 others | r15, cell_count |
+| static IR drop | 2.5% a rail at SS | 0.61% on VSS, 0.59% on VDD, at 39.7 mW (estimate: typical-only macro views) | r15, sign-off ir |
+| idle power | at most 15% of full load | SS 6.82%, TT 6.00%, FF 5.99% | r15, idle_power |
+| trunk layers | no exceptions | 3,336 segments of 413 trunk nets below M6 ([picture](runs/r15-trunk.png)) | r15, trunk_layers |
+| padding | no exceptions | none | r15, padding |
+| reserved tracks | no exceptions | none, in the routed design and in the abstract | r15, reserved_tracks |
+| DRC | no class beyond a stock block's | none, in the deck's 50 sampled windows of 247 | r15, sign-off drc |
 
 ## RTL freeze
 
@@ -51,31 +53,31 @@ unit with all 20 register files, at a window depth of 28; the testbench (eleven 
 passing on the RTL and on both netlists, with 100% of lines and branches and 28 of 30 mutants caught (one more proved
 equivalent); the Murphi models under `make model`; constraints for `func` and `shift`; the whole flow from synthesis
 to GDS under `make signoff`, with chain stitching (17 chains, stitched again in the order of the built tree), the
-clock tree with leaf balancing, global and detailed routing with no violation, a threshold-swap ECO on the routed
-database, and the hand-off views (GDS, abstract, netlist, SPEF, timing models at SS, TT and FF). Sign-off passes
-every check but clocks: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL match,
-structure, size, placement, macros, grid, routing, parasitics, LVS, power, IR, corners, crossings, DRC, SDC,
-constraints, exceptions, slack, electrical, goals and record. Own scripts passing: padding, reserved_tracks,
-utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power.
+clock tree with leaf buffers placed inside their sinks' box, split leaves and leaf balancing, global and detailed
+routing with no violation, a threshold-swap ECO on the routed database, and the hand-off views (GDS, an abstract with
+the reserved tracks open, netlist, SPEF, timing models of both modes at SS, TT and FF, and the SDC of each mode and
+corner, read back against the project's constraints). Sign-off passes every check. Own scripts passing: padding,
+reserved_tracks, utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power.
 
-Open, each listed with its figure in signoff/pending:
+Open, listed with its figure in signoff/pending: the trunk nets are routed partly below M6 (`trunk_layers`, 3,336
+segments on 413 nets in r15). The detailed router has no layer range for a net, and neither routing the trunk alone
+first nor blocking M2 to M5 outside the pin windows reached a clean result (run r10); 39 trunk pins lie under M6
+supply strap pairs, with no free M6 track within the 0.2 um landing window, which needs a placement or grid change.
 
-- clock slew at TT on 25 clock pins of two leaf nets, worst 116.2 ps, whose routed wire is longer than the tree's
-  30 um cluster diameter gave (9 pins over 42 um in window entry 17, 24 pins over 63 um in tracker 1's token branch;
-  in r11 a balancing buffer that took four clock pins spread over 93 um was a third cause);
-- trunk nets routed partly below M6 (`trunk_layers`, 2,881 segments): the detailed router has no layer range for a
-  net, and neither routing the trunk alone first nor blocking M2 to M5 outside the pin windows reached a clean result
-  (run r10); 39 trunk pins lie under M6 supply strap pairs, with no free M6 track within the 0.2 um landing window.
+Known weaknesses:
 
-Known weakness: synthesis keeps 56 unloaded `BUFx2` cells on the window's prefix spans, which the RTL marks to be
-kept; they serve no function.
+- synthesis keeps 56 unloaded `BUFx2` cells on the window's prefix spans, which the RTL marks to be kept; they serve
+  no function;
+- the tree stage's leaf balancing moves the register pins of a mixed net to its delay buffer without looking at how
+  far apart they lie; in run r13 one such buffer took four clock pins over 148 um and broke the clock slew at TT
+  (runs/r13-r14-leaf-buffers.rst), and the tree of r14 and r15 did not meet it;
+- the runs do not repeat exactly from a clean checkout: r13 and r14 placed the same netlist differently from r12, and
+  leaf balancing added 316 and 175 delay buffers against r12's 145.
 
-The cell count is 8.6% over the planned 47,000, an estimate. The hold cells fell from 3,690 in r09 to 2,584, mostly
-on the chain links (1,791 to 145) once the chains follow the tree; 982 remain on port paths and 1,457 on functional
-paths. The locked `cells` of 94,000 is a ceiling against gross error, not the estimate. Run r12 was one `make signoff`
-from a clean checkout at one commit. Its sign-off failed slack and electrical only on two pending rows of r09 that no
-longer had a miss under them; with those rows removed (e53769f), `signoff run --record` on the same build wrote its
-figures into runs/signoff.csv.
+The cell count is 8.0% over the planned 47,000, an estimate; the hold cells fell from 3,690 in r09 to 2,207. The
+locked `cells` of 94,000 is a ceiling against gross error, not the estimate. r15 is not itself a run from a clean
+checkout: it reused r14's stages through detailed routing, whose inputs are unchanged by content, and reran the ECO
+with its new clock-spread swap (one buffer) and everything after it.
 
 ## Tools
 

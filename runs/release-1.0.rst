@@ -16,7 +16,7 @@ Verdict
 
   make signoff (r15):                         SIGNOFF PASS icb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   signoff run signoff/icb.toml --record:      SIGNOFF PASS icb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  signoff run signoff/icb.toml --release:     RELEASE_LINE
+  signoff run signoff/icb.toml --release:     SIGNOFF PASS icb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own scripts: padding, reserved_tracks, utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power pass.
 ``trunk_layers`` fails with 3,336 trunk segments below M6 on 413 nets. It stands in signoff/pending with its cause
@@ -64,3 +64,11 @@ The hand-off SDC, one for each mode and corner, were read back into OpenSTA on t
 (``make sdc-readback``): each loaded without a warning and gave the same worst setup and hold slacks, overall and for
 each clock, as the project's constraints, within 0.1 ps. Its two bad cases (a clock period changed, a constraint on a
 port that does not exist) each failed as expected once, on r12's views.
+
+Not run
+-------
+
+The release commit has not been built by one ``make signoff`` and ``make handoff`` from a clean checkout. Its signed-off
+figures come from r15, which reused r14's clean-checkout stages through detailed routing; r14 itself, at cfe2f3d,
+failed the own ``clock_skew`` at SS by 0.7 ps, which the ECO's swap in r15 repaired. The package above was collected on
+r15's build at 61ea6ad.

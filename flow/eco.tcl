@@ -1,22 +1,21 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] chains.tcl]
 
-read_stage_corners route {SS FF}
+# The constraints are read once the routed wires' parasitics are in. The port budgets take as
+# their reference the register nearest the mean clock arrival, measured when the constraints
+# are read: read before the parasitics, they took a register 26.7 ps earlier at SS than
+# sign-off's, and run r16 missed setup by 3.3 ps on a path from rsp1_credit that this stage had
+# read at +23.4 ps. Setup is repaired with SS alone loaded, as sign-off times one corner at a
+# time; hold at FF has sessions of its own (eco_hold.tcl).
+read_stage_corners route {SS}
+set_wire_model
+read_spef $build_dir/eco/$design.spef
 set ::clock_tree_built 1
 read_constraints
-set_wire_model
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set report_dir $build_dir/eco/reports
 file mkdir $report_dir
-
-# parasitics of the routed wires, one set of rules for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/$design.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco/$design.spef
-}
 
 puts "setup before the ECO:"
 report_worst_slack -max
@@ -53,6 +52,22 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# So are the cells that the hold guard listed, whose paths have less than the hold margin at FF.
+set list [open $build_dir/eco/hold_guard.txt]
+set guarded 0
+while {[gets $list line] >= 0} {
+  set inst [$block findInst [lindex $line 0]]
+  if {$inst eq "NULL"} {
+    error "eco: guarded cell [lindex $line 0] not found"
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+    incr guarded
+  }
+}
+close $list
+puts "eco: [llength $held] cells held: hold cells and $guarded guarded for hold at FF"
 
 # Setup is repaired beyond zero by the difference seen between this extraction and
 # sign-off's on the routed design of run r05 (-92 against -106 ps).

@@ -13,7 +13,7 @@ STITCH_INPUTS = flow/stitch.tcl flow/chains.tcl $(PLACE_INPUTS)
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
 GRT_INPUTS = flow/grt.tcl $(CTS_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
-ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
+ECO_INPUTS = flow/eco_hold.tcl flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
 
 .SECONDEXPANSION:
@@ -78,9 +78,14 @@ $(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/grt/icb
 
 $(BUILD)/eco/icb.odb: $$(call stamp,eco,$$(ECO_INPUTS)) | $(BUILD)/route/icb.odb
 	mkdir -p $(@D)
+	mkdir -p $(@D)/reports
+	ECO_HOLD=guard $(OPENROAD) -log $(@D)/eco_guard.log flow/eco_hold.tcl > $(@D)/eco_guard.out 2>&1 || { tail -n 20 $(@D)/eco_guard.out; exit 1; }
+	@grep -h '^eco: ' $(@D)/eco_guard.log
 	$(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 || { tail -n 20 $(@D)/eco.out; exit 1; }
 	$(OPENROAD) -log $(@D)/eco_apply.log flow/eco_apply.tcl > $(@D)/eco_apply.out 2>&1 || { tail -n 20 $(@D)/eco_apply.out; exit 1; }
 	@grep -h '^eco_apply: \|^eco: written' $(@D)/eco_apply.log
+	ECO_HOLD=check $(OPENROAD) -log $(@D)/eco_check.log flow/eco_hold.tcl > $(@D)/eco_check.out 2>&1 || { tail -n 20 $(@D)/eco_check.out; exit 1; }
+	@grep -h '^eco: ' $(@D)/eco_check.log
 
 $(BUILD)/final/icb.odb: $$(call stamp,final,$$(FINAL_INPUTS)) | $(BUILD)/eco/icb.odb
 	mkdir -p $(@D)

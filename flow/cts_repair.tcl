@@ -30,6 +30,42 @@ set balance_target 20.0
 set balance_buffer BUFx4_ASAP7_75t_R
 set block [ord::get_db_block]
 set balance_buffers 0
+
+# The clock pins that go behind one delay buffer lie within balance_group_gap of each other. On
+# a net that also feeds buffers, its own clock pins can lie across the block: in run r13 one
+# delay buffer took four of them over 148 um, and in run r18 three over 110 um (clock slew 93.4 ps
+# at TT). Pins are grouped by single linkage, each group on a delay buffer of its own at the
+# group's median position; the gap is that of the leaf split in cts.tcl.
+set balance_group_gap 20.0
+proc balance_groups {iterms gap} {
+  set groups [lmap iterm $iterms {list $iterm}]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $groups] && !$merged} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups] && !$merged} {incr j} {
+        foreach a [lindex $groups $i] {
+          lassign [[$a getInst] getLocation] ax ay
+          foreach b [lindex $groups $j] {
+            lassign [[$b getInst] getLocation] bx by
+            if {max(abs($ax - $bx), abs($ay - $by)) <= $gap} {
+              set merged 1
+              break
+            }
+          }
+          if {$merged} {
+            break
+          }
+        }
+        if {$merged} {
+          lset groups $i [concat [lindex $groups $i] [lindex $groups $j]]
+          set groups [lreplace $groups $j $j]
+        }
+      }
+    }
+  }
+  return $groups
+}
 for {set round 1} {$round <= 3} {incr round} {
   set leaves [dict create]
   set sum 0.0
@@ -89,14 +125,18 @@ for {set round 1} {$round <= 3} {incr round} {
         }
       }
     }
-    set pins [lmap iterm $target {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    lassign [[[lindex $target 0] getInst] getLocation] x y
     set micron [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
-      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name clkbuf_balance_$balance_buffers -net_name clknet_balance_$balance_buffers
-    incr balance_buffers
-    incr inserted
+    foreach group [balance_groups $target [expr {$balance_group_gap * $micron}]] {
+      set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set xs [lsort -integer [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]]
+      set ys [lsort -integer [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]]
+      set middle [expr {[llength $group] / 2}]
+      insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
+        -location [list [expr {[lindex $xs $middle] / double($micron)}] [expr {[lindex $ys $middle] / double($micron)}]] \
+        -buffer_name clkbuf_balance_$balance_buffers -net_name clknet_balance_$balance_buffers
+      incr balance_buffers
+      incr inserted
+    }
   }
   foreach net [$block getNets] {
     if {[string match clknet_balance_* [$net getName]]} {

@@ -168,7 +168,36 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 50,759
-
+   * - r16
+     - fce6ca3, flow of 5490bc7, clean checkout
+     - make signoff; SIGNOFF FAIL on setup at SS by 3.3 ps
+     - -3.3
+     - -0.004
+     - +1.7
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 51,075
+   * - r17
+     - fce6ca3, flow of a9f4e96, on r16's build
+     - make signoff from the ECO on; SIGNOFF PASS
+     - +21.1
+     - 0
+     - +1.7
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 51,075
+   * - r18
+     - fce6ca3, flow of a9f4e96, clean checkout
+     - make signoff; SIGNOFF FAIL on clock slew at TT (2 pins) and slew at SS (4 pins)
+     - +20.4
+     - 0
+     - +3.8
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,769
 Records
 -------
 
@@ -188,5 +217,7 @@ Records
    r12-clean-signoff
    r13-r14-leaf-buffers
    r15-signoff
+   r16-r17-eco-reference
+   r18-clean-signoff
    release-1.0
    rtl-freeze

@@ -6,38 +6,42 @@ four egress channels. Syncs close an epoch, leave after every older operation, a
 clusters have acknowledged them. The block is one hardened level, `icb`, in ASAP7 at 850 MHz, with 20 register files
 and an APB port on its own 100 MHz clock. The specification is in doc/.
 
-<img src="runs/r15-routed.png" width="200" alt="routed ICB, run r15: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
+<img src="runs/r18-routed.png" width="200" alt="routed ICB, run r18: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
 
-The block is signed off: `signoff run signoff/icb.toml` gives SIGNOFF PASS at `icb` on the routed design of run r15,
-and its release bars pass too (runs/release-1.0.rst). Every own script passes but `trunk_layers`, whose 3,336 trunk
-segments below M6 stand as a listed miss in signoff/pending after three attempts. RTL freeze is declared, and the
-hand-off package is built by `make handoff`.
+The block is not signed off from a clean checkout. Run r18, one `make signoff` from a clean checkout of a9f4e96, meets
+every sign-off check but two: clock slew at TT on 2 of 7,436 clock pins (93.4 ps against 60 ps) and slew at SS on 4
+data pins (323.9 ps against 320 ps). Both stand in signoff/pending with their cause; sign-off was not run again with
+those rows. Run r17, the same commit's ECO and later stages on the routed design of r16, gave SIGNOFF PASS, as did r15,
+on which release 1.0 (tag v1.0) rests; but r16, a clean checkout of the tagged commit, missed setup by 3.3 ps, which
+the ECO fix of a9f4e96 repaired (runs/r16-r17-eco-reference.rst). Every own script passes but `trunk_layers`, whose
+trunk segments below M6 stand as a listed miss after three attempts. RTL freeze is declared, and the hand-off package
+is built by `make handoff`, last on r18's clean checkout (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures come from run r15 in runs/: `make signoff` at 61ea6ad on the build of run r14 (a `make signoff` from a clean
-checkout of cfe2f3d), which reused every stage through detailed routing and rebuilt the ECO, the final stage, the
-views, the whole sign-off run and every own script. The RTL is that of fce6ca3, frozen.
+Figures come from run r18 in runs/ (runs/r18-clean-signoff.rst): `make signoff` from a clean checkout of a9f4e96 on 8
+threads. The RTL is that of fce6ca3, frozen. The commit after a9f4e96 that changes the tree stage (leaf-balancing
+groups) has been judged at the tree stage only, not yet by a whole run.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at least 1.0 accepted a cycle | 1.0 | sign-off bench, test=workload |
 | sync latency behind an empty window | at most 12 cycles | 11 | sign-off bench, test=latency |
-| core clock, setup at SS with 5% OCV | 1.176 ns | met, +24.9 ps | r15, sign-off slack |
-| hold at SS, TT and FF | 8 ps uncertainty | met, +6.6 ps at FF | r15, sign-off slack |
-| port registers | within 5% of the period of the mean | met, spread 28.8 ps | r15, sign-off clocks |
-| clock slew at TT | at most 60 ps | met, worst 47.5 ps | r15, sign-off clocks |
-| register clock spread | within 5% of the period of the mean, SS and FF | met, SS 82.7 ps and FF 55.2 ps of spread, no pin over | r15, clock_skew |
-| slew, capacitance, fanout | Liberty's limits | met | r15, sign-off electrical |
-| SLVT share | at most 28% of cells | 0.42% (LVT 0.64%) | r15, vt_mix |
-| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r15, utilization |
-| cells | about 47,000 (estimate) | 50,759 routed: 2,207 hold cells, 1,538 tie cells, 1,008 clock tree buffers and gates, 46,006 others | r15, cell_count |
-| static IR drop | 2.5% a rail at SS | 0.61% on VSS, 0.59% on VDD, at 39.7 mW (estimate: typical-only macro views) | r15, sign-off ir |
-| idle power | at most 15% of full load | SS 6.82%, TT 6.00%, FF 5.99% | r15, idle_power |
-| trunk layers | no exceptions | 3,336 segments of 413 trunk nets below M6 ([picture](runs/r15-trunk.png)) | r15, trunk_layers |
-| padding | no exceptions | none | r15, padding |
-| reserved tracks | no exceptions | none, in the routed design and in the abstract | r15, reserved_tracks |
-| DRC | no class beyond a stock block's | none, in the deck's 50 sampled windows of 247 | r15, sign-off drc |
+| core clock, setup at SS with 5% OCV | 1.176 ns | met, +20.4 ps | r18, sign-off slack |
+| hold at SS, TT and FF | 8 ps uncertainty | met, +3.8 ps at FF | r18, sign-off slack |
+| port registers | within 5% of the period of the mean | met, 36.6 ps from the mean at SS | r18, sign-off clocks |
+| clock slew at TT | at most 60 ps | **not met**: 2 pins over, worst 93.4 ps | r18, sign-off clocks |
+| register clock spread | within 5% of the period of the mean, SS and FF | met, SS 72.0 ps and FF 60.7 ps of spread, no pin over | r18, clock_skew |
+| slew, capacitance, fanout | Liberty's limits | **slew not met**: 4 pins over, worst 323.9 ps against 320 ps; capacitance and fanout met | r18, sign-off electrical |
+| SLVT share | at most 28% of cells | 0.59% (LVT 0.53%) | r18, vt_mix |
+| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r18, utilization |
+| cells | about 47,000 (estimate) | 50,769 routed: 2,382 hold cells, 1,538 tie cells, 892 clock tree buffers and gates, 45,957 others | r18, cell_count |
+| static IR drop | 2.5% a rail at SS | 0.73% on VSS, 0.59% on VDD, at 39.5 mW (estimate: typical-only macro views) | r18, sign-off ir |
+| idle power | at most 15% of full load | SS 6.98%, TT 6.12%, FF 6.10% | r18, idle_power |
+| trunk layers | no exceptions | 3,117 segments of 294 trunk nets below M6 ([picture](runs/r18-trunk.png)) | r18, trunk_layers |
+| padding | no exceptions | none | r18, padding |
+| reserved tracks | no exceptions | none, in the routed design and in the abstract | r18, reserved_tracks |
+| DRC | no class beyond a stock block's | none, in the deck's 50 sampled windows of 247 | r18, sign-off drc |
 
 ## RTL freeze
 
@@ -56,28 +60,38 @@ to GDS under `make signoff`, with chain stitching (17 chains, stitched again in 
 clock tree with leaf buffers placed inside their sinks' box, split leaves and leaf balancing, global and detailed
 routing with no violation, a threshold-swap ECO on the routed database, and the hand-off views (GDS, an abstract with
 the reserved tracks open, netlist, SPEF, timing models of both modes at SS, TT and FF, and the SDC of each mode and
-corner, read back against the project's constraints). Sign-off passes every check. Own scripts passing: padding,
-reserved_tracks, utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power.
+corner, read back against the project's constraints). In r18 sign-off passes every check but the two below. Own
+scripts passing: padding, reserved_tracks, utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power.
 
-Open, listed with its figure in signoff/pending: the trunk nets are routed partly below M6 (`trunk_layers`, 3,336
-segments on 413 nets in r15). The detailed router has no layer range for a net, and neither routing the trunk alone
-first nor blocking M2 to M5 outside the pin windows reached a clean result (run r10); 39 trunk pins lie under M6
-supply strap pairs, with no free M6 track within the 0.2 um landing window, which needs a placement or grid change.
+Open, each listed with its figure and cause in signoff/pending:
+
+- sign-off at a clean checkout: r18 misses clock slew at TT (2 pins, 93.4 ps) and slew at SS (4 pins, 323.9 ps), so
+  issues 9 and 10 stay open until one clean `make signoff` gives SIGNOFF PASS;
+- clock slew at TT: both pins hang on one leaf-balancing delay buffer that took three clock pins of a mixed net over
+  110 um;
+- slew at SS: one data net, driven by a placement repair buffer 76 um from its loads (36 fF of wire); the flow
+  repairs slew only before routing, and the ECO swaps thresholds only;
+- the trunk nets are routed partly below M6 (`trunk_layers`, 3,117 segments on 294 nets in r18). The detailed router
+  has no layer range for a net, and neither routing the trunk alone first nor blocking M2 to M5 outside the pin windows
+  reached a clean result (run r10); 39 trunk pins lie under M6 supply strap pairs, with no free M6 track within the
+  0.2 um landing window, which needs a placement or grid change.
 
 Known weaknesses:
 
 - synthesis keeps 56 unloaded `BUFx2` cells on the window's prefix spans, which the RTL marks to be kept; they serve
   no function;
-- the tree stage's leaf balancing moves the register pins of a mixed net to its delay buffer without looking at how
-  far apart they lie; in run r13 one such buffer took four clock pins over 148 um and broke the clock slew at TT
-  (runs/r13-r14-leaf-buffers.rst), and the tree of r14 and r15 did not meet it;
+- the tree stage's leaf balancing moved the register pins of a mixed net to one delay buffer without looking at how
+  far apart they lie; in run r13 one such buffer took four clock pins over 148 um and in r18 three over 110 um, each
+  breaking the clock slew at TT (runs/r13-r14-leaf-buffers.rst, runs/r18-clean-signoff.rst);
 - the runs do not repeat exactly from a clean checkout: r13 and r14 placed the same netlist differently from r12, and
-  leaf balancing added 316 and 175 delay buffers against r12's 145.
+  leaf balancing added 316 and 175 delay buffers against r12's 145; r16 and r18, from clean checkouts of commits
+  that differ only in the ECO stage, reached different slacks at global route (-93.6 and -76.7 ps);
+- the tree and global-route stages read the constraints before they estimate parasitics, so their repairs judge the
+  port paths against a reference register chosen without wire delay; the ECO reads them after the routed parasitics,
+  as sign-off does (runs/r16-r17-eco-reference.rst).
 
-The cell count is 8.0% over the planned 47,000, an estimate; the hold cells fell from 3,690 in r09 to 2,207. The
-locked `cells` of 94,000 is a ceiling against gross error, not the estimate. r15 is not itself a run from a clean
-checkout: it reused r14's stages through detailed routing, whose inputs are unchanged by content, and reran the ECO
-with its new clock-spread swap (one buffer) and everything after it.
+The cell count is 8.0% over the planned 47,000, an estimate; the hold cells fell from 3,690 in r09 to 2,382 in r18.
+The locked `cells` of 94,000 is a ceiling against gross error, not the estimate.
 
 ## Tools
 
@@ -105,7 +119,7 @@ the commit, the run, each file's size and checksum and each report's verdict.
 
 Other targets: `make bench` (quick Verilator runs), `make model`, one target for each stage (`synth`, `floorplan`,
 `pdn`, `scan`, `place`, `stitch`, `cts`, `grt`, `route`, `eco`, `final`; the ECO stage swaps cell thresholds on the
-routed database to repair setup, and touches no wire), `make check-NAME-bad` for each own script and for the readback,
+routed database to repair setup at SS, leaves alone the cells under the hold margin at FF, and touches no wire), `make check-NAME-bad` for each own script and for the readback,
 `make layout-picture`, the run-record reports `make tree-report`, `make cell-count` and `make trunk-picture` on
 `REPORT_DB` (the final database by default), and `make reports`, which prints the figures of the integration notes
 from a finished build. A stage reruns when the content of its inputs changes. `build/` may be a link to a folder

@@ -136,7 +136,14 @@ flatten -noscopeinfo
 abc {*}$abc_args
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
+# insbuf adds its buffers in an order that changes from one run of yosys to the next, and with
+# it their generated names and their order in the netlist: four runs of the same sources gave
+# four netlists that differed only there, and two builds of one commit placed differently
+# (HPWL 261,466 and 260,489 um). Each buffer is named after the net it drives, which makes the
+# netlist the same in every run, at one thread or eight.
+setattr -set pre_insbuf 1 t:*
 insbuf -buf BUFx2_ASAP7_75t_R A Y
+autoname t:* a:pre_insbuf %d
 opt_clean -purge
 select -assert-none t:\$*
 tee -o $out_dir/check.txt check -mapped

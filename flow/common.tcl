@@ -46,9 +46,12 @@ set hold_margin 10
 # same margin cost up to 110 ps of setup at global route.
 set port_hold_margin 15
 
-# Slew is repaired to 10% under the limit: run r09 found one pin at 322.5 ps against 320 ps
-# that the flow had read within it.
-set slew_margin 10
+# Slew is repaired at global route to 20% under the limit. Run r09 found one pin at 322.5 ps
+# against 320 ps that the flow had read within it, and with a 10% margin run r18 found four at
+# 323.9 ps. In run r19, of the 349 pins over 200 ps both at global route and after routing, the
+# routed extraction read up to 1.232 times the global-route estimate at SS; 320 / 1.232 is
+# 260 ps, so a pin repaired to 256 ps stays under the limit up to a ratio of 1.25.
+set slew_margin 20
 
 # padded masters: scan flops and cells with five or more signal pins
 set padded_flops {SDF*}

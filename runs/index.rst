@@ -198,6 +198,16 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 50,769
+   * - r19
+     - fce6ca3, flow of 33fb8fb, clean checkout
+     - make signoff; SIGNOFF FAIL only on the pending rows of r18's two misses, which it met
+     - +21.1
+     - 0
+     - +1.6
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,260
 Records
 -------
 
@@ -219,5 +229,6 @@ Records
    r15-signoff
    r16-r17-eco-reference
    r18-clean-signoff
+   r19-clean-signoff
    release-1.0
    rtl-freeze

@@ -119,10 +119,13 @@ Figures
      - 50,260: 1,819 hold cells (133 chain links, 551 port paths, 1,135 functional), 1,538 tie cells, 976 clock
        tree buffers and gates
 
-The global-route estimate of the tree (``make tree-report`` on r19's global-route database) had no clock pin over
+The tree's estimate from placement (``make tree-report`` on r19's global-route database) had no clock pin over
 60 ps at TT, worst 37.9 ps, where r18's tree stage had 2 pins up to 122.3 ps. On the final database ``tree_report``
-reads 13.7 ps at worst at TT, where sign-off reads 50.6 ps on another pin: the two measure clock slew differently,
-and only sign-off's figure is judged.
+first read 13.7 ps at worst at TT, where sign-off read 50.6 ps on another pin: it timed the extractor's parasitics
+as annotated straight into the timer, and these gave the clock pins too little. Read back from a written SPEF, as the
+ECO and sign-off read the extraction, the same script gives 50.6 ps at ``u_arbiter.copy[153]_reg/CLK`` (TT) and
+55.4 ps (SS), sign-off's pin and figure, and the worst gate-enable slack at SS falls from 384.8 to 78.8 ps. The
+script now reads the SPEF back; none of the earlier records quotes it on a routed database.
 
 Repeatability
 -------------

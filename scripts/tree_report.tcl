@@ -21,6 +21,12 @@ if {[catch {
   if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # read back from SPEF, as sign-off reads the final extraction: annotated straight from the
+    # extractor, run r19's final database read 13.7 ps at worst at TT where its SPEF gave 50.6 ps
+    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] tree_report_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics extracted
   } else {
     set_wire_rc -clock -layer M5

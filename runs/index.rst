@@ -208,6 +208,16 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 50,260
+   * - r20
+     - fce6ca3, flow of 9bdac58, clean checkout
+     - make signoff; SIGNOFF FAIL on clock slew at TT (2 pins, 63.0 ps, one leaf net) and a pending row it met
+     - +20.4
+     - 0
+     - +7.8
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 51,084
 Records
 -------
 
@@ -230,5 +240,6 @@ Records
    r16-r17-eco-reference
    r18-clean-signoff
    r19-clean-signoff
+   r20-leaf-slew
    release-1.0
    rtl-freeze

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage_corners cts {SS FF}
+read_stage_corners leaves {SS FF}
 set ::clock_tree_built 1
 read_constraints
 set_wire_model

@@ -1,4 +1,4 @@
-.PHONY: floorplan pdn scan place stitch cts grt route eco final gds views check-floorplan layout-picture tree-report cell-count trunk-picture
+.PHONY: floorplan pdn scan place stitch cts leaves grt route eco final gds views check-floorplan layout-picture tree-report cell-count trunk-picture
 
 OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(THREADS)
 
@@ -11,7 +11,8 @@ SCAN_INPUTS = flow/scan_swap.tcl $(PDN_INPUTS)
 PLACE_INPUTS = flow/place.tcl $(SCAN_INPUTS) constraints/icb_func.sdc
 STITCH_INPUTS = flow/stitch.tcl flow/chains.tcl $(PLACE_INPUTS)
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
-GRT_INPUTS = flow/grt.tcl $(CTS_INPUTS)
+LEAVES_INPUTS = flow/leaves.tcl $(CTS_INPUTS)
+GRT_INPUTS = flow/grt.tcl $(LEAVES_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
 ECO_INPUTS = flow/eco_hold.tcl flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
@@ -24,6 +25,7 @@ scan: $(BUILD)/scan/icb.odb
 place: $(BUILD)/place/icb.odb
 stitch: $(BUILD)/stitch/icb.odb
 cts: $(BUILD)/cts/icb.odb
+leaves: $(BUILD)/leaves/icb.odb
 grt: $(BUILD)/grt/icb.odb
 route: $(BUILD)/route/icb.odb
 eco: $(BUILD)/eco/icb.odb
@@ -66,7 +68,12 @@ $(BUILD)/cts/icb.odb: $$(call stamp,cts,$$(CTS_INPUTS)) | $(BUILD)/stitch/icb.od
 	@grep -h '^chains: .*removed\|^cts: tree written' $(@D)/cts.log
 	@grep -h '^cts: written' $(@D)/cts_repair.log
 
-$(BUILD)/grt/icb.odb: $$(call stamp,grt,$$(GRT_INPUTS)) | $(BUILD)/cts/icb.odb
+$(BUILD)/leaves/icb.odb: $$(call stamp,leaves,$$(LEAVES_INPUTS)) | $(BUILD)/cts/icb.odb
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/leaves.log flow/leaves.tcl > $(@D)/leaves.out 2>&1 || { tail -n 20 $(@D)/leaves.out; exit 1; }
+	@grep -h '^leaves: ' $(@D)/leaves.log
+
+$(BUILD)/grt/icb.odb: $$(call stamp,grt,$$(GRT_INPUTS)) | $(BUILD)/leaves/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/grt.log flow/grt.tcl > $(@D)/grt.out 2>&1 || { tail -n 20 $(@D)/grt.out; exit 1; }
 	@grep -h '^grt: written' $(@D)/grt.log

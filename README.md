@@ -118,7 +118,7 @@ reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-r
 the commit, the run, each file's size and checksum and each report's verdict.
 
 Other targets: `make bench` (quick Verilator runs), `make model`, one target for each stage (`synth`, `floorplan`,
-`pdn`, `scan`, `place`, `stitch`, `cts`, `grt`, `route`, `eco`, `final`; the ECO stage swaps cell thresholds on the
+`pdn`, `scan`, `place`, `stitch`, `cts`, `leaves`, `grt`, `route`, `eco`, `final`; the ECO stage swaps cell thresholds on the
 routed database to repair setup at SS, leaves alone the cells under the hold margin at FF, and touches no wire), `make check-NAME-bad` for each own script and for the readback,
 `make layout-picture`, the run-record reports `make tree-report`, `make cell-count` and `make trunk-picture` on
 `REPORT_DB` (the final database by default), and `make reports`, which prints the figures of the integration notes

@@ -218,6 +218,16 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 51,084
+   * - r21
+     - fce6ca3, flow of ef7266e, clean checkout of 34139e8
+     - make signoff; SIGNOFF FAIL on clock slew at TT (2 pins, 62.5 ps, r20's leaf net)
+     - +20.2
+     - 0
+     - +7.4
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,765
 Records
 -------
 
@@ -241,5 +251,6 @@ Records
    r18-clean-signoff
    r19-clean-signoff
    r20-leaf-slew
+   r21-clean-signoff
    release-1.0
    rtl-freeze

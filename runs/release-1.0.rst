@@ -77,42 +77,49 @@ so timed the port budgets against a reference register 26.7 ps earlier than sign
 * A clean checkout of a9f4e96 (run r18) then met setup as the ECO predicted (+20.4 ps), but missed clock slew at TT on
   2 pins (93.4 ps) and slew at SS on 4 pins (323.9 ps), on a placement that differs from r16's (r18-clean-signoff).
 
-Release 1.0 is therefore not signed off from a clean checkout of its commit. The tag ``v1.0`` stays on 5490bc7, with
-r15's verdicts above as its record, and is not moved until one ``make signoff`` from a clean checkout gives SIGNOFF
-PASS; the misses stand in signoff/pending.
+* A clean checkout of 33fb8fb (run r19), with grouped leaf balancing, met every check, both of r18's misses among
+  them, and failed only on the two pending rows that still stood for them (r19-clean-signoff).
+* Clean checkouts of 9bdac58 (run r20, a repeatable synthesis netlist) and 34139e8 (run r21, a 20% slew margin at
+  global route and the pending rows removed) each missed clock slew at TT on the same two clock pins of one leaf net
+  (63.0 and 62.5 ps against 60 ps), and met every other check (r20-leaf-slew, r21-clean-signoff).
 
-``make handoff RUN=r18`` ran on r18's build, from its clean checkout, in 7 minutes. It is the latest package, from a
-routed design that is not signed off (clock slew at TT and slew at SS, above):
+Release 1.0 is therefore not signed off from a clean checkout of its commit or of any later one. The tag ``v1.0`` stays
+on 5490bc7, with r15's verdicts above as its record, and is not moved until one ``make signoff`` from a clean checkout
+gives SIGNOFF PASS; the misses stand in signoff/pending. ``signoff run --release`` was not run, since no clean run has
+passed.
+
+``make handoff RUN=r21`` ran on r21's build, from its clean checkout. It is the latest package, from a routed design
+that is not signed off (clock slew at TT, above):
 
 ::
 
-  commit a9f4e96482e6cd90239d475da27effc58a28e0a4, clean checkout
-  run r18
+  commit 34139e815723ae9c2eb6fab2f57e67d3ff7e1958, clean checkout
+  run r21
 
   files (bytes, sha256):
-    icb.odb                 146619815  4d4e257e3a6f627cbf00745ce20b816eb952fe441ab8527008be7779097316be
-    icb.gds                  87485106  c86da278e471399af8979852783049532afc56f895e7207be0f84fd48cbb841a
+    icb.odb                 146868563  274ac511fac9936f647fee3a665837d3404bfbf58bc546eef8281e0285a02d45
+    icb.gds                  87652414  9a5aa056e56bf47a321e47bb30c2cd9f18442da50c52275e082daecdfa7d97b3
     icb.lef                    310850  412cfb1c6830aa7602f5180fa03b238059366446d240470868857c6dcab136ae
-    icb.v                    17042882  3194783f5de8b327ff585e1e8f3e79463fa1f37a144b8218891a52392ac87a0f
-    icb.spef                 89534395  d22df3b232c03b2217aa6bbb6e15ff540c5aba9fbe06242aab9d3e3be9688a79
-    icb_SS.lib                1050315  cd1f17daaf54132f1ac6d6c15e4289cce6715c624ee6011cf89a93846e797f61
-    icb_TT.lib                1049076  3250cbb2dbe0a9cddfd4ae9c34eac2e5933b845a1ad884c6c2cf6ddb71a0cad7
-    icb_FF.lib                1047587  94b7b821ef7901ada5d657819b768ced5e5fbc3c41c54d365dd3108504c5fc8b
-    icb_shift_SS.lib          1068306  0e5c873b4c4479abdc7bf1493261e18e9bb399ac5d1d00d40bddd60b0e44b277
-    icb_shift_TT.lib          1067017  fcb50aad6a2bbbb3e1a16cb180fba19b2db441237de56984ca13202188941c63
-    icb_shift_FF.lib          1065494  9bee90e633b6a422515cbb8daad5281bcb81a75fd9ee9f61ce603079d84b25af
-    icb_func_SS.sdc            601217  656724fb1b53b1787972754344cd7214cc9230e4be1a28104e13460cf59f2acf
-    icb_func_TT.sdc            605989  9064b1673277c25a55b0f00ef0c15ef147147786705d9b6e137402a8564fe4b5
-    icb_func_FF.sdc            608375  7d65759c7bf6f4ce03a55a79eb69df9411e1630e831b8ef276fd7d2ba4ff635e
-    icb_shift_SS.sdc           576127  1742ee99adcd3af6b763889f90d994474a90351b69b285e243571221dc87d557
-    icb_shift_TT.sdc           568077  8f78d99b85c967d45d9b3907754e28705e58a9047b0eaee7e23965bd625be2cd
-    icb_shift_FF.sdc           577621  668f86dfb792f90ac9ddc9946a554cd56b94bf2fefd1dd095af3c3261bb8b196
-    trunk_layers.rpt           406361  34f446322317bb3493abe38df766c1c580cc356b31e4a743c3092970fb23092b
-    padding.rpt                  1701  fc8f8c77542d6dd8be83f8591de96cf19c759c597e158acf11ce3fcbe0fffea4
-    reserved_tracks.rpt           840  78795282b8f3d1862bfb0bfd1c7d82c67981eb1fdf1f07d5034c6a5a02e2103e
+    icb.v                    17052794  f8b4136a21294d6465505489b5a53591835bdb962ac7d9d713cc460883a1862b
+    icb.spef                 90072179  e8f3050b61ba75c6e57381149d1869628c0b64fc9be7b9e1f6a15b4a52bf91ce
+    icb_SS.lib                1050323  8be835bd62c40311baf08fa3d81baa0375ff1d8bc5b1a16313fd77b4b5b0dee9
+    icb_TT.lib                1049139  37e35d8e528a2f87de1f4baed6d3aab890da5b610e7b5d52f29176f6ce1a2587
+    icb_FF.lib                1047622  e27738ae832b657731c0ee15e77efdeec0845bb8fde0b93b33f7a489742daafb
+    icb_shift_SS.lib          1068315  e2e178378ff2092a332bf9c3a5d8a73d582150e0147597902c4d9f3dd4a50304
+    icb_shift_TT.lib          1067083  a09fdc3e11ade024460e81bd8b0a731ea1bfdd3cf122c10961af555a32e8887d
+    icb_shift_FF.lib          1065529  68e21be6531bad54ea48207e22b2e43ceac1236f9fd5361e2cae0445d16973dd
+    icb_func_SS.sdc            591507  f8fffd291388b5c76588ea27f4b3595e7edecf1ad1097d06a69659904fa53210
+    icb_func_TT.sdc            591507  787c788e8fc929fa7f967c8babfd12e8afe4a5087b6524755786936a134fc10b
+    icb_func_FF.sdc            596279  915f38335460c8e37fd8eee5dda4aefa95fb9d0f3ef0e038f7ce1cfc6f5dfe93
+    icb_shift_SS.sdc           599489  929661ba407d446152426f4c2b420c3083b63beb32a1a4d269a7c025a733c396
+    icb_shift_TT.sdc           600153  b3dfd050341e6ba29e5b84f4468de1abd05ff38ea5e16ebc6c8f1f16fcfdb7c2
+    icb_shift_FF.sdc           600153  1f621b7bf936aa4347c491c899de49fdbf1243691558c487de235183c04d7cff
+    trunk_layers.rpt           440595  b9a159b507919e170b1815a790cf22ffdec1181bdbda6feee8930b1335c0caba
+    padding.rpt                  1549  a3e66176be5f73f30c557016c36d792eee01fa604744aaf24cd31b6fc9d37564
+    reserved_tracks.rpt           840  296d771e9c28dfe0dad25fc195605250d3b62e12c9860cb3ab935cfd5923d824
 
   verdicts:
     sdc_readback: PASS, 6 hand-off SDC read back
-    trunk_layers: FAIL 3117 exceptions on 294 trunk nets, first: net clk: M5 at (0.624 83.908) (0.648 84.316), away from the net's pins (report build/checks/trunk_layers.rpt)
+    trunk_layers: FAIL 3220 exceptions on 466 trunk nets, first: net clk: M5 at (0.624 83.908) (0.648 84.316), away from the net's pins (report build/checks/trunk_layers.rpt)
     padding: PASS
     reserved_tracks: PASS

@@ -7,7 +7,7 @@ the resets and scan on its south edge. Its ports, protocols and registers are gi
 in *ICB specification*.
 
 The figures of the pins, the clock insertion delay, the routing over the block, the supply, the power and the checks
-are those of run r18 (see runs/). ``make reports`` prints them again from a finished build, reading the final
+are those of run r21 (see runs/). ``make reports`` prints them again from a finished build, reading the final
 database, the abstract, sign-off's reports and the own checks' reports.
 
 Views
@@ -256,8 +256,8 @@ The chip balances its tree against the arrival of each clock at the block's regi
 arrivals at the register clock pins in the ``func`` mode (the ``shift`` mode gives the same), in ps from the edge at the
 block's clock pin, from its timing reports (``make clock-latency``). Sign-off drives each clock pin through a
 ``BUFx4_ASAP7_75t_R``, as it does every input, and the chip's own driver takes its place. The arrivals carry no OCV
-derate. At SS they lie midway between the late and early arrivals at the flops with the 5% derate (513.0 and 442.9
-ps on average, ``clock_skew``), and at FF likewise (285.8 and 246.6 ps).
+derate. At SS they lie midway between the late and early arrivals at the flops with the 5% derate (511.9 and 442.4
+ps on average, ``clock_skew``), and at FF likewise (282.8 and 244.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -273,53 +273,53 @@ ps on average, ``clock_skew``), and at FF likewise (285.8 and 246.6 ps).
    * - SS
      - ``clk``
      - 7,359
-     - 457.4
-     - 478.0
-     - 521.0
-     - 478.0
+     - 440.7
+     - 477.2
+     - 507.7
+     - 477.2
    * - SS
      - ``pclk``
      - 77
-     - 220.0
-     - 233.0
+     - 213.3
+     - 230.2
      - 242.7
-     - 240.4
+     - 240.5
    * - TT
      - ``clk``
      - 7,359
-     - 323.9
-     - 342.9
-     - 376.8
-     - 342.9
+     - 315.9
+     - 341.0
+     - 369.4
+     - 341.0
    * - TT
      - ``pclk``
      - 77
-     - 155.0
-     - 163.8
-     - 170.6
-     - 168.5
+     - 150.0
+     - 162.6
+     - 171.9
+     - 169.9
    * - FF
      - ``clk``
      - 7,359
-     - 246.6
-     - 266.2
-     - 296.0
-     - 266.2
+     - 244.7
+     - 263.6
+     - 290.7
+     - 263.6
    * - FF
      - ``pclk``
      - 77
-     - 117.9
-     - 124.3
-     - 129.4
-     - 127.3
+     - 114.0
+     - 124.0
+     - 131.5
+     - 129.6
 
 Sign-off times the port budgets of *ICB interface*, Ports, from the clock's arrival at a reference register, the one
 nearest the mean arrival of its clock (last column). The chip's registers on the links must see their edge at that
 time, so the chip's tree must reach the block's ``clk`` pin earlier than their clock pins by the reference arrival,
-478.0 ps at SS and 266.2 ps at FF, and its ``pclk`` pin earlier than the APB registers' by 240.4 ps at SS and 127.3 ps
+477.2 ps at SS and 263.6 ps at FF, and its ``pclk`` pin earlier than the APB registers' by 240.5 ps at SS and 129.6 ps
 at FF.
-On average the register files' clock pins arrive 24 ps after the flops' at SS and 16 ps after them at FF with the late
-derate, and 23 and 15 ps with the early one (``clock_skew``).
+On average the register files' clock pins arrive 15 ps after the flops' at SS and 11 ps after them at FF with the late
+derate, and 16 and 10 ps with the early one (``clock_skew``).
 
 Routing over the block
 ----------------------
@@ -367,7 +367,7 @@ Supply
 Static IR drop is judged at SS, and the specification's limit of 2.5% of 0.63 V, 15.75 mV, on each rail covers the
 whole path from the chip's supply to the block's cells. The block's own drop and the drop of the chip's grid to the
 block's M9 pins add, so the chip's grid has the rest. Sign-off analyses the block alone, with each rail held ideal at
-its M9 straps and the block drawing 39.5 mW, which is the cells' power under ``test=workload`` with 1.5 mW for each
+its M9 straps and the block drawing 39.7 mW, which is the cells' power under ``test=workload`` with 1.5 mW for each
 ``fakeregfile_128x64`` and 1.0 mW for each ``fakeregfile_64x64`` (``make ir-budget``).
 
 .. list-table::
@@ -379,16 +379,16 @@ its M9 straps and the block drawing 39.5 mW, which is the cells' power under ``t
      - average drop
      - left to the chip's grid
    * - ``VDD``
-     - 3.72 mV (0.59%)
+     - 4.73 mV (0.75%)
      - 0.63 mV
-     - 12.03 mV (1.91%)
+     - 11.02 mV (1.75%)
    * - ``VSS``
-     - 4.58 mV (0.73%)
+     - 4.51 mV (0.72%)
      - 0.64 mV
-     - 11.17 mV (1.77%)
+     - 11.24 mV (1.78%)
 
 The chip's grid must keep its static drop at the block's M9 pins within the last column at SS while the block draws
-39.5 mW. The register files' power is the specification's estimate, so these figures are estimates.
+39.7 mW. The register files' power is the specification's estimate, so these figures are estimates.
 
 Power
 -----
@@ -409,25 +409,25 @@ power-table``). The register files are not included. The specification takes 1.5
      - clock tree at idle, mW
      - leakage at idle, mW
    * - SS
-     - 15.632
-     - 1.092
-     - 6.98%
-     - 0.663
-     - 0.153
+     - 15.807
+     - 1.082
+     - 6.84%
+     - 0.660
+     - 0.147
    * - TT
-     - 19.718
-     - 1.207
-     - 6.12%
-     - 0.826
-     - 0.014
+     - 19.962
+     - 1.201
+     - 6.02%
+     - 0.822
+     - 0.013
    * - FF
-     - 25.406
-     - 1.549
-     - 6.10%
-     - 1.074
-     - 0.009
+     - 25.730
+     - 1.545
+     - 6.00%
+     - 1.071
+     - 0.008
 
-The limit on the idle share is 15% at every corner. At SS the block draws 39.5 mW under load with the register files,
+The limit on the idle share is 15% at every corner. At SS the block draws 39.7 mW under load with the register files,
 the figure of the IR analysis.
 
 Scan
@@ -451,10 +451,10 @@ The views rest on these limits of the kit and of the block's own sign-off (``mak
   specification's 1.5 mW and 1.0 mW a macro and are estimates as well.
 * The register files have no layout. They stand as black boxes in the block's GDS and are taken as their LEF pins in
   the block's DRC and LVS, so nothing inside them has been checked.
-* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins (no short, and none of 52,660
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins (no short, and none of 52,656
   nets open) and extracted no device.
 * The DRC deck ran its 258 rules on 50 of the die's 247 windows, drawn by a seed, and found no violation there. The
-  other 197 windows were not checked. 27,097 markers in 11 rules that stock blocks also break were not judged.
+  other 197 windows were not checked. 27,296 markers in 11 rules that stock blocks also break were not judged.
 * One set of RC rules serves the slow and the fast corner, so the SPEF is the same at every corner.
 * The activity for power comes from a run without cell delays, so glitch power is left out.
 

@@ -804,14 +804,14 @@ Known risks as built
 
 Three risks were known before layout: the padded density of the window, the reserved M5 and M7 tracks where the wide
 buses turn into the register-file columns, and the idle limit with unit gates under a trunk that stays on M6 and M7.
-The figures below are those of run r18 (see runs/), printed by ``make window-density``, ``make column-congestion``,
+The figures below are those of run r21 (see runs/), printed by ``make window-density``, ``make column-congestion``,
 ``make gate-depth`` and ``make power-table``.
 
 Window density
 ~~~~~~~~~~~~~~
 
-The window region is the box of the middle 90% of the window entries' register centres, x = 46.79 to 108.73 um and
-y = 23.62 to 120.56 um. The entries spread east past the egress column into the east channel, so the box takes in the
+The window region is the box of the middle 90% of the window entries' register centres, x = 46.90 to 108.51 um and
+y = 23.89 to 120.83 um. The entries spread east past the egress column into the east channel, so the box takes in the
 egress macros, which hold no rows and count for nothing here. On the routed design every free site holds filler, so
 a region's row area is its cells and its filler together. The densest tile is the densest 10.8 um square that lies
 wholly inside or wholly outside the region.
@@ -827,19 +827,19 @@ wholly inside or wholly outside the region.
      - densest tile
      - densest tile with padding
    * - window
-     - 4,724.1
-     - 59.5%
-     - 62.6%
-     - 71.3%
-     - 76.3%
+     - 4,694.8
+     - 59.8%
+     - 63.0%
+     - 72.6%
+     - 75.9%
    * - rest of the core
-     - 9,915.1
-     - 42.9%
-     - 44.6%
-     - 82.3%
-     - 85.2%
+     - 9,944.4
+     - 42.8%
+     - 44.5%
+     - 81.3%
+     - 84.1%
 
-The padding adds 3.2 points in the window (5,153 padded cells) against 1.7 elsewhere (5,671). Global placement aims
+The padding adds 3.2 points in the window (5,121 padded cells) against 1.7 elsewhere (5,703). Global placement aims
 at a density of 0.60. The densest tile of the block is not in the window but in the west pin channel
 (x = 2.16 to 12.96 um, y = 99.36 to 110.16 um). ``padding`` found no exception among the 10,824 padded cells, and
 detailed routing ended with no violation.
@@ -866,62 +866,63 @@ when it needs more.
      - overflow
    * - ingress column and tracker 0, west face (x = 18.48 um)
      - 2,840
-     - 29.7%
-     - 79
-     - 9.4%
-     - 25
+     - 26.1%
+     - 77
+     - 6.1%
+     - 24
      - 0
    * - ingress column and tracker 1, east face (x = 35.21 um)
      - 2,840
-     - 28.1%
-     - 105
-     - 10.7%
-     - 28
+     - 33.7%
+     - 140
+     - 6.3%
+     - 8
      - 0
    * - tracker 2, west face (x = 41.71 um)
      - 490
-     - 46.4%
-     - 71
-     - 22.8%
-     - 7
+     - 48.2%
+     - 86
+     - 19.6%
+     - 0
      - 0
    * - tracker 3, east face (x = 58.44 um)
      - 490
-     - 15.3%
-     - 0
-     - 4.7%
+     - 14.1%
+     - 3
+     - 5.0%
      - 0
      - 0
    * - egress column, west face (x = 85.87 um)
      - 1,970
-     - 49.1%
-     - 262
-     - 23.6%
-     - 103
+     - 48.1%
+     - 279
+     - 20.9%
+     - 61
      - 0
    * - egress column, east face (x = 102.60 um)
      - 1,970
-     - 27.6%
-     - 94
-     - 8.9%
-     - 3
+     - 28.3%
+     - 137
+     - 10.4%
+     - 5
      - 0
    * - whole block
      - 67,416
-     - 22.1%
-     - 3,432
-     - 7.6%
-     - 586
+     - 21.6%
+     - 3,412
+     - 7.3%
+     - 376
      - 0
 
-No gcell overflows on M5 or M7. The router's report of its first pass, before repair, agrees (M5 21.76%, M7 8.34%, no
-overflow). The egress column's west face is the busiest edge, at more than twice the block's usage on M5 and more than
-three times on M7, with one gcell in eight full on M5. The reserved tracks therefore cost no overflow at the columns.
+No gcell overflows on M5 or M7. The router's report of its first pass, before repair, agrees (M5 21.27%, M7 7.87%, no
+overflow). The egress column's west face and tracker 2's west face are the busiest edges on M5 (48.1% and 48.2%, more
+than twice the block's usage), and the egress column's west face the busiest on M7 (20.9%, nearly three times), with
+one gcell in seven full on M5. The reserved tracks therefore cost no overflow at the columns.
 
 Idle power and gate depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The unit gates do not sit near the root. Most stand 7 to 9 buffer levels below the ``clk`` pin, with 2 to 4 levels
+The unit gates do not sit near the root. Most stand 7 to 10 buffer levels below the ``clk`` pin, with 2 to 4 levels
 under them, and only the window's gate is high, 3 levels down. Levels count the buffers and inverters of the routed
 tree, and the clock pins include the register files' (two on each macro).
 
@@ -935,10 +936,10 @@ tree, and the clock pins include the register files' (two on each macro).
      - clock pins
      - buffers below
    * - ingress unit, 4
-     - 7
+     - 7 or 8
      - 3 or 4
      - 375 each
-     - 25 to 37
+     - 25 to 42
    * - ingress input register, 4
      - 8 or 9
      - 2 or 3
@@ -946,36 +947,36 @@ tree, and the clock pins include the register files' (two on each macro).
      - 17 to 25
    * - arbiter
      - 7
-     - 3
+     - 3 or 4
      - 756
-     - 47
+     - 51
    * - window
      - 3
-     - 7 or 8
+     - 7
      - 146
-     - 52
+     - 43
    * - window entry, 28
      - 6 or 7
      - 2 or 3
      - 2,828 in all
-     - 300 in all
+     - 442 in all
    * - egress, 4
-     - 8 or 9
-     - 2 or 3
+     - 7 to 9
+     - 2 to 4
      - 152 each
-     - 19 to 27
+     - 19 to 37
    * - sync tracker, 4
-     - 8 or 9
+     - 9 or 10
      - 2
      - 111 each
      - 10 or 11
    * - event counters
-     - 8
+     - 9
      - 3
      - 224
      - 15
    * - register crossing
-     - 9
+     - 10
      - 2
      - 45
      - 5
@@ -985,8 +986,8 @@ tree, and the clock pins include the register files' (two on each macro).
      - 45
      - 5
 
-Of the 829 buffers and inverters of the ``clk`` tree, 73 lie under no gate and toggle at idle. They drive the 48 gates
-and the 336 register clock pins under no gate, which sit 12 or 13 levels down. The ``pclk`` tree has 9 such buffers
+Of the 996 buffers and inverters of the ``clk`` tree, 71 lie under no gate and toggle at idle. They drive the 48 gates
+and the 336 register clock pins under no gate, which sit 12 levels down. The ``pclk`` tree has 9 such buffers
 and 32 clock pins under no gate. The idle limit of 15% holds with a wide margin at every corner.
 
 .. list-table::
@@ -999,23 +1000,23 @@ and 32 clock pins under no gate. The idle limit of 15% holds with a wide margin 
      - clock tree at idle, mW
      - idle share
    * - SS
-     - 15.632
-     - 1.092
-     - 0.663
-     - 6.98%
+     - 15.807
+     - 1.082
+     - 0.660
+     - 6.84%
    * - TT
-     - 19.718
-     - 1.207
-     - 0.826
-     - 6.12%
+     - 19.962
+     - 1.201
+     - 0.822
+     - 6.02%
    * - FF
-     - 25.406
-     - 1.549
-     - 1.074
-     - 6.10%
+     - 25.730
+     - 1.545
+     - 1.071
+     - 6.00%
 
 These are standard-cell figures from ``idle_power``. The clock tree and gates take about three fifths of the idle
-power at SS and about seven tenths at TT and FF. Leakage at idle is 0.153 mW at SS, far below the 0.9 mW that 28% SLVT
+power at SS and about seven tenths at TT and FF. Leakage at idle is 0.147 mW at SS, far below the 0.9 mW that 28% SLVT
 would have cost (see Clock gating and idle power).
 
 Decision-loop budget

@@ -10,7 +10,8 @@ and an APB port on its own 100 MHz clock. The specification is in doc/.
 
 The block is not signed off from a clean checkout. Run r21, one `make signoff` from a clean checkout of 34139e8, meets
 every sign-off check but one: clock slew at TT on 2 of 7,436 clock pins (62.5 ps against 60 ps), both on one leaf net
-of the tree. It stands in signoff/pending with its cause. Run r19, a clean checkout of the commit before the slew
+of the tree. Its pending row was removed ahead of run r22 (a clean checkout with the leaf stage of 9ba5140), since
+that stage left no clock pin over 52 ps at TT at global route on r20's tree; a clean run decides it. Run r19, a clean checkout of the commit before the slew
 margin and the repeatable netlist, met every check, clock slew and slew at SS among them, and failed only because the
 pending rows of r18's two misses were still in its checkout (runs/r19-clean-signoff.rst). Release 1.0 (tag v1.0)
 rests on r15, but r16, a clean checkout of the tagged commit, missed setup by 3.3 ps. Every own script passes but
@@ -66,7 +67,7 @@ scripts passing: padding, reserved_tracks, utilization, clock_skew, xprop, vt_mi
 SS, which r18 missed, is repaired at global route with a 20% margin set from the routed-to-estimate ratio of r19, and
 has been met in r19, r20 and r21. Synthesis gives the same netlist in every run.
 
-Open, each listed with its figure and cause in signoff/pending:
+Open (trunk_layers listed with its figure and cause in signoff/pending):
 
 - sign-off at a clean checkout: r21 misses clock slew at TT (2 pins, 62.5 ps), so issues 9 and 10 stay open until
   one clean `make signoff` gives SIGNOFF PASS;

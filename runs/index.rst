@@ -228,6 +228,16 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 50,765
+   * - r22
+     - fce6ca3, flow of 9ba5140, clean checkout of 1865e89
+     - make signoff; SIGNOFF PASS; own scripts pass but trunk_layers (2,365 segments); --record and --release
+     - +21.6
+     - 0
+     - +1.8
+     - 0
+     - 0 from the router; none from the kit's deck
+     - 21,947 die
+     - 50,650
 Records
 -------
 
@@ -252,5 +262,6 @@ Records
    r19-clean-signoff
    r20-leaf-slew
    r21-clean-signoff
+   r22-clean-signoff
    release-1.0
    rtl-freeze

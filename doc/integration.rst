@@ -7,7 +7,7 @@ the resets and scan on its south edge. Its ports, protocols and registers are gi
 in *ICB specification*.
 
 The figures of the pins, the clock insertion delay, the routing over the block, the supply, the power and the checks
-are those of run r21 (see runs/). ``make reports`` prints them again from a finished build, reading the final
+are those of run r22 (see runs/). ``make reports`` prints them again from a finished build, reading the final
 database, the abstract, sign-off's reports and the own checks' reports.
 
 Views
@@ -256,8 +256,8 @@ The chip balances its tree against the arrival of each clock at the block's regi
 arrivals at the register clock pins in the ``func`` mode (the ``shift`` mode gives the same), in ps from the edge at the
 block's clock pin, from its timing reports (``make clock-latency``). Sign-off drives each clock pin through a
 ``BUFx4_ASAP7_75t_R``, as it does every input, and the chip's own driver takes its place. The arrivals carry no OCV
-derate. At SS they lie midway between the late and early arrivals at the flops with the 5% derate (511.9 and 442.4
-ps on average, ``clock_skew``), and at FF likewise (282.8 and 244.4 ps).
+derate. At SS they lie midway between the late and early arrivals at the flops with the 5% derate (507.7 and 438.8
+ps on average, ``clock_skew``), and at FF likewise (280.1 and 242.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -273,53 +273,53 @@ ps on average, ``clock_skew``), and at FF likewise (282.8 and 244.4 ps).
    * - SS
      - ``clk``
      - 7,359
-     - 440.7
-     - 477.2
-     - 507.7
-     - 477.2
+     - 436.9
+     - 473.3
+     - 500.9
+     - 473.3
    * - SS
      - ``pclk``
      - 77
-     - 213.3
-     - 230.2
-     - 242.7
-     - 240.5
+     - 214.9
+     - 230.0
+     - 241.4
+     - 238.7
    * - TT
      - ``clk``
      - 7,359
-     - 315.9
-     - 341.0
-     - 369.4
-     - 341.0
+     - 312.5
+     - 338.0
+     - 362.6
+     - 338.0
    * - TT
      - ``pclk``
      - 77
-     - 150.0
-     - 162.6
-     - 171.9
-     - 169.9
+     - 151.6
+     - 162.2
+     - 170.4
+     - 167.9
    * - FF
      - ``clk``
      - 7,359
-     - 244.7
-     - 263.6
-     - 290.7
-     - 263.6
+     - 241.7
+     - 261.1
+     - 283.7
+     - 261.1
    * - FF
      - ``pclk``
      - 77
-     - 114.0
-     - 124.0
-     - 131.5
-     - 129.6
+     - 115.5
+     - 123.5
+     - 129.9
+     - 127.5
 
 Sign-off times the port budgets of *ICB interface*, Ports, from the clock's arrival at a reference register, the one
 nearest the mean arrival of its clock (last column). The chip's registers on the links must see their edge at that
 time, so the chip's tree must reach the block's ``clk`` pin earlier than their clock pins by the reference arrival,
-477.2 ps at SS and 263.6 ps at FF, and its ``pclk`` pin earlier than the APB registers' by 240.5 ps at SS and 129.6 ps
+473.3 ps at SS and 261.1 ps at FF, and its ``pclk`` pin earlier than the APB registers' by 238.7 ps at SS and 127.5 ps
 at FF.
-On average the register files' clock pins arrive 15 ps after the flops' at SS and 11 ps after them at FF with the late
-derate, and 16 and 10 ps with the early one (``clock_skew``).
+On average the register files' clock pins arrive 16 ps after the flops' at SS and 11 ps after them at FF with the late
+derate, and 17 and 10 ps with the early one (``clock_skew``).
 
 Routing over the block
 ----------------------
@@ -367,7 +367,7 @@ Supply
 Static IR drop is judged at SS, and the specification's limit of 2.5% of 0.63 V, 15.75 mV, on each rail covers the
 whole path from the chip's supply to the block's cells. The block's own drop and the drop of the chip's grid to the
 block's M9 pins add, so the chip's grid has the rest. Sign-off analyses the block alone, with each rail held ideal at
-its M9 straps and the block drawing 39.7 mW, which is the cells' power under ``test=workload`` with 1.5 mW for each
+its M9 straps and the block drawing 39.6 mW, which is the cells' power under ``test=workload`` with 1.5 mW for each
 ``fakeregfile_128x64`` and 1.0 mW for each ``fakeregfile_64x64`` (``make ir-budget``).
 
 .. list-table::
@@ -379,16 +379,16 @@ its M9 straps and the block drawing 39.7 mW, which is the cells' power under ``t
      - average drop
      - left to the chip's grid
    * - ``VDD``
-     - 4.73 mV (0.75%)
+     - 4.68 mV (0.74%)
      - 0.63 mV
-     - 11.02 mV (1.75%)
+     - 11.07 mV (1.76%)
    * - ``VSS``
-     - 4.51 mV (0.72%)
+     - 4.50 mV (0.71%)
      - 0.64 mV
-     - 11.24 mV (1.78%)
+     - 11.25 mV (1.79%)
 
 The chip's grid must keep its static drop at the block's M9 pins within the last column at SS while the block draws
-39.7 mW. The register files' power is the specification's estimate, so these figures are estimates.
+39.6 mW. The register files' power is the specification's estimate, so these figures are estimates.
 
 Power
 -----
@@ -409,25 +409,25 @@ power-table``). The register files are not included. The specification takes 1.5
      - clock tree at idle, mW
      - leakage at idle, mW
    * - SS
-     - 15.807
-     - 1.082
-     - 6.84%
-     - 0.660
-     - 0.147
+     - 15.757
+     - 1.079
+     - 6.85%
+     - 0.659
+     - 0.145
    * - TT
-     - 19.962
-     - 1.201
-     - 6.02%
-     - 0.822
-     - 0.013
+     - 19.902
+     - 1.200
+     - 6.03%
+     - 0.820
+     - 0.012
    * - FF
-     - 25.730
-     - 1.545
-     - 6.00%
-     - 1.071
+     - 25.660
+     - 1.543
+     - 6.01%
+     - 1.069
      - 0.008
 
-The limit on the idle share is 15% at every corner. At SS the block draws 39.7 mW under load with the register files,
+The limit on the idle share is 15% at every corner. At SS the block draws 39.6 mW under load with the register files,
 the figure of the IR analysis.
 
 Scan

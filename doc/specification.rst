@@ -804,7 +804,7 @@ Known risks as built
 
 Three risks were known before layout: the padded density of the window, the reserved M5 and M7 tracks where the wide
 buses turn into the register-file columns, and the idle limit with unit gates under a trunk that stays on M6 and M7.
-The figures below are those of run r21 (see runs/), printed by ``make window-density``, ``make column-congestion``,
+The figures below are those of run r22 (see runs/), printed by ``make window-density``, ``make column-congestion``,
 ``make gate-depth`` and ``make power-table``.
 
 Window density
@@ -828,18 +828,18 @@ wholly inside or wholly outside the region.
      - densest tile with padding
    * - window
      - 4,694.8
-     - 59.8%
-     - 63.0%
-     - 72.6%
-     - 75.9%
+     - 59.7%
+     - 62.8%
+     - 73.1%
+     - 76.2%
    * - rest of the core
      - 9,944.4
      - 42.8%
-     - 44.5%
+     - 44.4%
      - 81.3%
      - 84.1%
 
-The padding adds 3.2 points in the window (5,121 padded cells) against 1.7 elsewhere (5,703). Global placement aims
+The padding adds 3.1 points in the window (5,121 padded cells) against 1.6 elsewhere (5,703). Global placement aims
 at a density of 0.60. The densest tile of the block is not in the window but in the west pin channel
 (x = 2.16 to 12.96 um, y = 99.36 to 110.16 um). ``padding`` found no exception among the 10,824 padded cells, and
 detailed routing ended with no violation.
@@ -866,58 +866,59 @@ when it needs more.
      - overflow
    * - ingress column and tracker 0, west face (x = 18.48 um)
      - 2,840
-     - 26.1%
-     - 77
-     - 6.1%
-     - 24
+     - 24.5%
+     - 44
+     - 7.7%
+     - 14
      - 0
    * - ingress column and tracker 1, east face (x = 35.21 um)
      - 2,840
-     - 33.7%
-     - 140
-     - 6.3%
-     - 8
+     - 33.0%
+     - 134
+     - 7.7%
+     - 33
      - 0
    * - tracker 2, west face (x = 41.71 um)
      - 490
-     - 48.2%
-     - 86
-     - 19.6%
-     - 0
+     - 47.4%
+     - 107
+     - 24.3%
+     - 6
      - 0
    * - tracker 3, east face (x = 58.44 um)
      - 490
-     - 14.1%
-     - 3
-     - 5.0%
+     - 12.7%
      - 0
+     - 5.0%
+     - 18
      - 0
    * - egress column, west face (x = 85.87 um)
      - 1,970
-     - 48.1%
-     - 279
-     - 20.9%
-     - 61
+     - 51.1%
+     - 331
+     - 21.1%
+     - 126
      - 0
    * - egress column, east face (x = 102.60 um)
      - 1,970
-     - 28.3%
-     - 137
-     - 10.4%
-     - 5
+     - 27.6%
+     - 182
+     - 8.9%
+     - 0
      - 0
    * - whole block
      - 67,416
-     - 21.6%
-     - 3,412
-     - 7.3%
-     - 376
+     - 22.1%
+     - 3,662
+     - 7.1%
+     - 572
      - 0
 
-No gcell overflows on M5 or M7. The router's report of its first pass, before repair, agrees (M5 21.27%, M7 7.87%, no
-overflow). The egress column's west face and tracker 2's west face are the busiest edges on M5 (48.1% and 48.2%, more
-than twice the block's usage), and the egress column's west face the busiest on M7 (20.9%, nearly three times), with
-one gcell in seven full on M5. The reserved tracks therefore cost no overflow at the columns.
+No gcell overflows on M5 or M7. The router's report of its first pass, before repair, agrees (M5 22.02%, M7 7.86%, no
+overflow). The egress column's west face and tracker 2's west face are the busiest edges on M5 (51.1% and 47.4%, more
+than twice the block's usage), and tracker 2's west face and the egress column's west face the busiest on M7 (24.3%
+and 21.1%, about three times), with one gcell in six of the egress column's west face full on M5. The reserved
+tracks therefore cost no overflow at the columns.
 
 Idle power and gate depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -959,7 +960,7 @@ tree, and the clock pins include the register files' (two on each macro).
      - 6 or 7
      - 2 or 3
      - 2,828 in all
-     - 442 in all
+     - 444 in all
    * - egress, 4
      - 7 to 9
      - 2 to 4
@@ -986,7 +987,7 @@ tree, and the clock pins include the register files' (two on each macro).
      - 45
      - 5
 
-Of the 996 buffers and inverters of the ``clk`` tree, 71 lie under no gate and toggle at idle. They drive the 48 gates
+Of the 998 buffers and inverters of the ``clk`` tree, 71 lie under no gate and toggle at idle. They drive the 48 gates
 and the 336 register clock pins under no gate, which sit 12 levels down. The ``pclk`` tree has 9 such buffers
 and 32 clock pins under no gate. The idle limit of 15% holds with a wide margin at every corner.
 
@@ -1000,23 +1001,23 @@ and 32 clock pins under no gate. The idle limit of 15% holds with a wide margin 
      - clock tree at idle, mW
      - idle share
    * - SS
-     - 15.807
-     - 1.082
-     - 0.660
-     - 6.84%
+     - 15.757
+     - 1.079
+     - 0.659
+     - 6.85%
    * - TT
-     - 19.962
-     - 1.201
-     - 0.822
-     - 6.02%
+     - 19.902
+     - 1.200
+     - 0.820
+     - 6.03%
    * - FF
-     - 25.730
-     - 1.545
-     - 1.071
-     - 6.00%
+     - 25.660
+     - 1.543
+     - 1.069
+     - 6.01%
 
 These are standard-cell figures from ``idle_power``. The clock tree and gates take about three fifths of the idle
-power at SS and about seven tenths at TT and FF. Leakage at idle is 0.147 mW at SS, far below the 0.9 mW that 28% SLVT
+power at SS and about seven tenths at TT and FF. Leakage at idle is 0.145 mW at SS, far below the 0.9 mW that 28% SLVT
 would have cost (see Clock gating and idle power).
 
 Decision-loop budget

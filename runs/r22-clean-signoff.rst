@@ -66,6 +66,12 @@ capture clock 277.7 ps through the egress unit gate, with 8 ps of uncertainty an
 by less than r21's +8.1 ps: the two flops sit on different branches of the tree, the capture 38.9 ps later. The
 worst hold at SS is +17.9 ps, ``scan_in[9]`` to ``g_ingress[2].u_ingress.input_flit[68]_reg/SI``; at TT +13.5 ps.
 
+Read at FF on the global-route database (a probe outside the flow, in a session of its own), the same link had
++10.7 ps, just over the flow's hold margin of 10 ps, so the hold repair left it without a delay cell. Routed, its
+launch clock came 14.2 ps earlier and its clock-to-QN 5.9 ps faster (less wire load), against a capture clock 13.2 ps
+earlier, and 8.8 ps of the margin went. The margin of 10 ps was not set from a correlation of routed to global-route
+hold slack, as the slew margin was; that is listed in the README as a weakness.
+
 Slew at SS
 ----------
 
@@ -75,6 +81,11 @@ went from 211.8 to 285.5 ps, a ratio of 1.348, the highest of the 429 pins over 
 and 1.309, also on the ``rsp3_data`` port buffers' nets, and all others were under 1.22. The 20% margin holds up to
 1.25, so the weakness listed after r21 stands, with a higher figure: a pin repaired to exactly 256 ps at that ratio
 would read 345 ps.
+
+The probe reads the global-route database in a session of its own. There the stored route lacks a pin on 459 nets
+(487 warnings EST-0026, 1,001 in r21's probe), where the flow's own session, which routed them incrementally, has none.
+None of those nets is the net of the three highest-ratio pins above, but the ratios of pins on those nets are not
+sound, and the correlations of r19 to r22 were read this way.
 
 Figures
 -------

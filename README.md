@@ -74,7 +74,9 @@ Open (listed with its figure and cause in signoff/pending):
 Known weaknesses:
 
 - hold at FF is met by 1.8 ps in r22, on a scan chain link between two egress flops on different branches of the
-  tree (`egr_valid` to `egr_flit[41]`), against 8.1 ps in r21; the margin moves from run to run with the tree;
+  tree (`egr_valid` to `egr_flit[41]`), against 8.1 ps in r21. The global route read that link at +10.7 ps, over the
+  flow's hold margin of 10 ps, and routing took 8.8 ps of it; the margin was not set from a correlation of routed to
+  global-route hold slack, as the slew margin was (runs/r22-clean-signoff.rst);
 - synthesis keeps 56 unloaded `BUFx2` cells on the window's prefix spans, which the RTL marks to be kept; they serve
   no function;
 - the runs do not repeat exactly from a clean checkout: synthesis now does (r20 and r21 gave one netlist), and so do
@@ -84,6 +86,9 @@ Known weaknesses:
   1.348, both on the `rsp3_data` port buffers' nets, so a pin repaired to the margin could still exceed 320 ps
   (runs/r22-clean-signoff.rst); r22's worst was 285.5 ps;
 - the leaf stage's threshold of 55 ps at SS rests on one ratio of routed to global-route clock slew, read on r20;
+- the correlations of routed to global-route figures come from a probe that reads the global-route database in a
+  session of its own, where the stored route lacks a pin on some hundreds of nets (459 in r22), so the ratios on
+  those nets are not sound;
 - the tree and global-route stages read the constraints before they estimate parasitics, so their repairs judge the
   port paths against a reference register chosen without wire delay; the ECO reads them after the routed parasitics,
   as sign-off does (runs/r16-r17-eco-reference.rst).

@@ -8,10 +8,10 @@ and an APB port on its own 100 MHz clock. The specification is in doc/.
 
 <img src="runs/r22-routed.png" width="200" alt="routed ICB, run r22: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
 
-The block is signed off. Run r22, one `make signoff` from a clean checkout of 1865e89 on 8 threads, gave SIGNOFF PASS
-at `icb`: every sign-off check passed, and `--record` and `--release` on the same build passed too
-(runs/r22-clean-signoff.rst). Every own script passes but `trunk_layers`, whose trunk segments below M6 stand as a
-listed miss after three attempts (signoff/pending). RTL freeze is declared. Release 1.0 (tag v1.0) rests on r22, and
+The block is signed off, with one target of the requirements not met. Run r22, one `make signoff` from a clean
+checkout of 1865e89 on 8 threads, gave SIGNOFF PASS at `icb`: every sign-off check passed, and `--record` and
+`--release` on the same build passed too (runs/r22-clean-signoff.rst). Every own script passes but `trunk_layers`:
+2,365 trunk segments lie below M6, a listed miss after three attempts (signoff/pending). RTL freeze is declared. Release 1.0 (tag v1.0) rests on r22, and
 its hand-off package was built by `make handoff RUN=r22` on r22's build (runs/release-1.0.rst).
 
 ## Targets and results

@@ -82,3 +82,12 @@ History
   60 ps), and met every other check (r20-leaf-slew, r21-clean-signoff).
 * The leaf stage of 9ba5140 splits such leaves before global route. A clean checkout of 1865e89 (run r22), which
   carries it, gave SIGNOFF PASS, and the tag ``v1.0`` was moved from 5490bc7 to the commit that adds this record.
+
+Known weaknesses at release
+---------------------------
+
+The README lists them: hold at FF met by 1.8 ps on one scan chain link, with a hold margin at global route not yet set
+from a correlation; the slew margin's ratio (1.348 seen in r22, 1.25 covered); the leaf stage's threshold from one
+correlation; the correlation probe's fresh read of the global-route database, which lacks the route to a pin on 459
+nets; runs that do not repeat exactly past the tree stage's detailed placement; and the tree and global-route stages'
+constraints read before their parasitics.

@@ -32,6 +32,11 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
+# the clock gate bench binds a probe to every gate cell, which the design's own bench may not do
+[[extra_bench]]
+top = "icb_gate_tb"
+files = ["tb/icb_gate_tb.sv"]
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[30]", "apb_pwdata[31]"]

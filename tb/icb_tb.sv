@@ -1280,6 +1280,103 @@ module icb_tb #(
     end
   endtask
 
+  // A tracker holding all 64 response credits sends a response in the cycle in which a credit comes back, so the
+  // count must stay at 64. The requester lends a spare slot for that credit and times it from a first response whose
+  // last acknowledgment was held back, then takes the slot back, and the count is read out as the responses that
+  // follow with no credit returned.
+  task automatic credit_at_maximum(int c);
+    int k;
+    int base;
+    int answered;
+    int waited;
+    longint latency;
+    longint release_cycle;
+    bit reached;
+    k = 4 * c;
+    latency = -1;
+    for (int trial = 0; trial < 2; trial++) begin
+      // every credit back at the tracker
+      waited = 0;
+      while ((requester_owed[c] != 0 || requester_return_due[c].size() != 0 || requester_count[c] != 0) && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 400) fail($sformatf("rsp%0d credit still owed or in flight after %0d cycles", c, waited));
+      requester_hold[c] = 1;
+
+      // one sync waiting for its last acknowledgment
+      ack_hold[k] = 1;
+      base = sb.markers_seen();
+      answered = sb.channel[c].response.size();
+      send_queue[c].push_back(sync_op(c, 0));
+      wait_markers(base + 1, 400, reached);
+      if (!reached) fail($sformatf("the sync on ing%0d with cluster %0d held never left", c, k));
+      waited = 0;
+      while (waited < 400) begin
+        bit others_due;
+        others_due = 0;
+        for (int j = 0; j < 16; j++) begin
+          if (j != k && ack_due[j].size() > 0) others_due = 1;
+        end
+        if (!others_due) break;
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 400) fail($sformatf("acknowledgments other than cluster %0d's still due after %0d cycles", k, waited));
+      wait_cycles(30);
+      if (sb.channel[c].response.size() != answered) fail($sformatf("rsp%0d answered before cluster %0d acknowledged", c, k));
+
+      // the spare credit is driven so that the tracker samples it in the cycle of the send
+      ack_hold[k] = 0;
+      release_cycle = cycle;
+      if (trial == 1) begin
+        wait_cycles(int'(latency) - 1);
+        requester_owed[c]++;
+      end
+      waited = 0;
+      while (sb.channel[c].response.size() == answered && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+
+      // response time against the last acknowledgment
+      if (sb.channel[c].response.size() != answered + 1) begin
+        fail($sformatf("rsp%0d gave no response after cluster %0d acknowledged", c, k));
+        return;
+      end
+      if (sb.cluster[k].pulse[$] != release_cycle + 1) begin
+        fail($sformatf("cluster %0d acknowledged in cycle %0d, not %0d", k, sb.cluster[k].pulse[$], release_cycle + 1));
+      end
+      if (trial == 0) begin
+        latency = sb.channel[c].response_time[$] - sb.cluster[k].pulse[$];
+        $display("rsp%0d answered %0d cycles after the last acknowledgment", c, latency);
+        if (latency < 2) fail($sformatf("rsp%0d answered %0d cycles after the last acknowledgment", c, latency));
+        requester_hold[c] = 0;
+      end else if (sb.channel[c].response_time[$] - sb.cluster[k].pulse[$] != latency) begin
+        fail($sformatf("rsp%0d answered %0d cycles after the last acknowledgment, not %0d, so the spare credit missed the send",
+                       c, sb.channel[c].response_time[$] - sb.cluster[k].pulse[$], latency));
+      end
+    end
+
+    // the spare slot is taken back with the response in it, so that response returns no credit
+    requester_count[c]--;
+
+    // count read out with no credit returned
+    base = sb.markers_seen();
+    answered = sb.channel[c].response.size();
+    for (int i = 0; i < 65; i++) send_queue[c].push_back(sync_op(c, 0));
+    wait_markers(base + 65, 3000, reached);
+    if (!reached) fail($sformatf("only %0d of 65 syncs left on ing%0d with rsp%0d held", sb.markers_seen() - base, c, c));
+    wait_cycles(200);
+    $display("rsp%0d gave %0d responses on the 64 credits left after a send and a credit in one cycle", c,
+             sb.channel[c].response.size() - answered);
+    if (sb.channel[c].response.size() - answered != 64) begin
+      fail($sformatf("rsp%0d gave %0d responses on 64 credits after a send and a credit in one cycle", c,
+                     sb.channel[c].response.size() - answered));
+    end
+    requester_hold[c] = 0;
+  endtask
+
   // pending-sync queue and tracker limits, with the op register in flight
   task automatic run_sync_limits();
     bit reached;
@@ -1340,6 +1437,14 @@ module icb_tb #(
     requester_hold[1] = 0;
     finish_segment("64 response credits");
     requester_depth[1] = 16;
+
+    // a send and a credit in the same cycle at the full count, on each channel in turn
+    for (int c = 0; c < 4; c++) requester_depth[c] = 64;
+    clk_reset("before credit at 64", 10, 0);
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) credit_at_maximum(c);
+    finish_segment("credit at 64");
+    for (int c = 0; c < 4; c++) requester_depth[c] = 16;
 
     // four heads hold syncs while the window cannot drain
     for (int e = 0; e < 4; e++) stop_credit_hold[e] = 1;

@@ -760,7 +760,17 @@ The rule on M6 and M7 governs the nets above the last buffer level, whose pins a
 net reaches each of its pins by a via stack from M6, and the stack's vias and the metal that joins them on M2 to M5
 count as reaching the pin when they lie wholly within 0.2 um of the pin's box. That is about three M6 pitches, enough
 for the offsets between the tracks of M2 to M6 and for no wire that runs between two pins. This window is fixed and
-is the one that ``trunk_layers`` applies. A pin under a pair of M6 supply straps has no free M6 track within it.
+is the one that ``trunk_layers`` applies.
+
+A pin under a pair of M6 supply straps has no free M6 track within its window, so no router can meet the rule there.
+The flow moves such tree cells rather than the grid. M6 is the only layer that joins the vertical M5 and M7 straps and
+the register files' grid to M8 and M9, so it stays whole, and a gap over a tree cell could be drawn only after the tree
+is final, long after the grid stage, and would change the block's IR drop and its share in *ICB integration notes*.
+At the start of the global-route stage, each tree cell with a trunk pin whose window has no free M6 track moves to
+the nearest site, within four rows and twelve sites, where every one of its trunk pins has one, and the placer then
+legalizes the cells around it with the padding set. Every tree cell is then FIRM, so that hold repair and
+legalization at global route cannot move it back. The own script ``trunk_landing`` counts the trunk pins without a
+free M6 track, or without a free M5 track that is not reserved, on that stage's output, and fails the stage on any.
 
 The tree is built in the flow's clock-tree stage as follows:
 
@@ -779,6 +789,7 @@ The tree is built in the flow's clock-tree stage as follows:
   estimates came nearest to sign-off's arrivals on the routed design (run r09).
 * Trunk nets, every clock net that does not only clock registers and register files, are routed on M6 and M7, and leaf
   nets on the signal layers.
+
 
 Every register and register-file clock pin of ``clk`` lies within 5% of the period (58.8 ps) of the mean arrival at
 each corner. The own script ``clock_skew`` holds the tree to this on the routed database at SS and FF.
@@ -1120,6 +1131,9 @@ missing input or a line it cannot read, and has a bad input under tests/cases th
      - every shape of a trunk net below M6 lies within 0.2 um of one of the net's own pins, the landing of a via
        stack, and none lies above M7
      - routed database
+   * - ``trunk_landing``
+     - every trunk pin's 0.2 um window holds a free M6 track and a free M5 track that is not reserved
+     - global-route database, in that stage
    * - ``padding``
      - the site on each side of every scan flop and every cell with five or more signal pins holds only filler
      - routed database

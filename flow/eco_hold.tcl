@@ -30,6 +30,9 @@ puts [format "eco: hold at FF %s the swaps: worst %.2f ps, %d failing endpoints"
   [expr {$step eq "guard" ? "before" : "after"}] [sta::worst_slack -min] [sta::endpoint_violation_count min]]
 if {$step eq "check"} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/eco/reports/hold_FF.rpt
+  unset_case_analysis [get_ports scan_en]
+  report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -format end \
+    -slack_max 60 > $build_dir/eco/reports/hold_FF_endpoints.rpt
   exit
 }
 

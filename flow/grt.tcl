@@ -8,6 +8,9 @@ set_dont_use $dont_use
 set_padding
 set block [ord::get_db_block]
 
+# trunk pins out from under the M6 strap pairs, tree cells FIRM
+source $flow_dir/landing.tcl
+
 # filler only, no decap, since only filler may stand in a padded site
 # one pair for each threshold, since a filler must match the implant of its neighbours
 set filler_cells {}
@@ -72,3 +75,8 @@ puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+# hold at FF of every endpoint near the margin, scan_en free, for the correlation with the routed design
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -corner FF -group_path_count 5000 -endpoint_path_count 1 -format end \
+  -slack_max 40 > $report_dir/hold_FF_endpoints.rpt

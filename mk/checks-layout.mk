@@ -1,6 +1,6 @@
 .PHONY: trunk-layers padding reserved-tracks utilization clock-skew
 .PHONY: check-trunk-layers-bad check-padding-bad check-reserved-tracks-bad check-reserved-tracks-abstract-bad
-.PHONY: check-utilization-bad check-clock-skew-bad
+.PHONY: check-utilization-bad check-clock-skew-bad trunk-landing check-trunk-landing-bad
 
 LAYOUT_DB ?= $(BUILD)/final/icb.odb
 LAYOUT_LEF ?= $(BUILD)/final/icb.lef
@@ -40,6 +40,12 @@ endef
 trunk-layers:
 	@$(call layout_check,trunk_layers,$(LAYOUT_DB),,trunk_layers,$(CHECK_REPORTS))
 
+# the landing count on the global-route stage's output, which that stage also runs
+LANDING_DB ?= $(BUILD)/grt/icb.odb
+
+trunk-landing:
+	@$(call layout_check,trunk_landing,$(LANDING_DB),,trunk_landing,$(CHECK_REPORTS))
+
 padding:
 	@$(call layout_check,padding,$(LAYOUT_DB),,padding,$(CHECK_REPORTS))
 
@@ -57,6 +63,9 @@ clock-skew:
 
 check-trunk-layers-bad:
 	$(call bad_case,trunk_layers,trunk_layers_m4,$(LAYOUT_DB),,trunk_layers)
+
+check-trunk-landing-bad:
+	$(call bad_case,trunk_landing,trunk_landing_strap,$(LANDING_DB),,trunk_landing)
 
 check-padding-bad:
 	$(call bad_case,padding,padding_neighbour,$(LAYOUT_DB),,padding)

@@ -12,7 +12,7 @@ PLACE_INPUTS = flow/place.tcl $(SCAN_INPUTS) constraints/icb_func.sdc
 STITCH_INPUTS = flow/stitch.tcl flow/chains.tcl $(PLACE_INPUTS)
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
 LEAVES_INPUTS = flow/leaves.tcl $(CTS_INPUTS)
-GRT_INPUTS = flow/grt.tcl $(LEAVES_INPUTS)
+GRT_INPUTS = flow/grt.tcl flow/landing.tcl scripts/trunk_nets.tcl scripts/trunk_landing.tcl $(LEAVES_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
 ECO_INPUTS = flow/eco_hold.tcl flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
@@ -76,7 +76,8 @@ $(BUILD)/leaves/icb.odb: $$(call stamp,leaves,$$(LEAVES_INPUTS)) | $(BUILD)/cts/
 $(BUILD)/grt/icb.odb: $$(call stamp,grt,$$(GRT_INPUTS)) | $(BUILD)/leaves/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/grt.log flow/grt.tcl > $(@D)/grt.out 2>&1 || { tail -n 20 $(@D)/grt.out; exit 1; }
-	@grep -h '^grt: written' $(@D)/grt.log
+	@grep -h '^landing: [0-9]\|^grt: written' $(@D)/grt.log
+	@$(call layout_check,trunk_landing,$@,,trunk_landing,$(@D)/reports) || { mv $@ $(@D)/icb_failed.odb; exit 1; }
 
 $(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/grt/icb.odb
 	mkdir -p $(@D)

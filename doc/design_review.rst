@@ -172,3 +172,59 @@ Test names are runs of the testbench (``test=...``), the project's own checks (`
      - serious
      - Pressure emission starts when fewer than three entries are free.
      - ``test=workload``, ``test=throughput``
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, the clock trunk on M6 and M7 only, was reviewed against the released block (flow,
+specification, runs r10 and r22), looking for faults between the trunk route step and the other parts. Each finding
+has its failing case and the fix that the plan took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T-1
+     - A mixed clock net (buffer or gate loads and flop clock pins) is a trunk by the rule, but the global router
+       gives the clock layer range only to clock nets with no register clock pin, so a trunk pass that selects by the
+       router's notion leaves it out.
+     - serious
+     - The trunk stage selects its nets by the rule of ``trunk_layers``, with the same walk of the clock network, and
+       writes their names. On r22's global route no trunk net had a register clock pin (0 of 466).
+     - the trunk stage's list of nets, to be compared by ``trunk_layers`` once the route stage reads the trunk stage
+   * - T-2
+     - A via stack drawn straight up from an M1 pin puts its M5 part on the nearest M5 track, one in four of which
+       is reserved, and script-drawn M7 wire meets reserved tracks and strap pairs.
+     - serious
+     - No trunk shape is drawn by script. The router draws every stack and wire, with the reserved tracks blocked as
+       in every route, and the trunk pass only adds blockages on M2 to M5 outside the landing windows.
+     - ``reserved_tracks`` and the router's violations on every trial, runs/r23-trunk-stage.rst
+   * - T-3
+     - Without M6 straps nothing joins the vertical M5 and M7 straps and the register files' grid to M8 and M9; a gap
+       over tree cells cannot be drawn at the grid stage, before the tree; the headroom is the block's released share
+       of the drop (4.68 mV on VDD, 4.50 mV on VSS), not 2.5% less the block's own.
+     - serious
+     - The grid does not change. The tree cells move instead (T-5), so the IR drop and its share stand as released.
+     - sign-off IR at SS of the next clean run
+   * - T-4
+     - r22's worst chain link read +10.7 ps at global route and +1.8 ps routed, because its two clocks moved by
+       different amounts. The error adds, so a ratio of slacks near zero predicts nothing, and a correlation read on
+       the old trunk does not carry to the new one.
+     - serious
+     - The global-route stage writes the FF hold slack of every endpoint within 40 ps, with ``scan_en`` free, in its
+       own session, and the ECO's check writes the routed figures. The margin is to be the worst difference, read on
+       a whole route with the new trunk, plus a stated allowance.
+     - ``scripts/hold_correlation.py`` on a whole route with the trunk stage; open until that route exists
+   * - T-5
+     - Moved tree cells that stay PLACED can be pushed back under a strap pair by the global-route stage's hold
+       repair and legalization, and a session without the padding set can put a buffer into a flop's padded site.
+     - serious
+     - The move runs in the global-route stage's own session, with the padding set, and then every tree cell is
+       FIRM. ``trunk_landing`` runs on that stage's output and fails the stage on any pin.
+     - ``trunk_landing`` on the global-route database (70 pins on v1.0's, none after the move),
+       ``make check-trunk-landing-bad``, ``padding``

@@ -1,4 +1,4 @@
-.PHONY: floorplan pdn scan place stitch cts leaves grt route eco final gds views check-floorplan layout-picture tree-report cell-count trunk-picture
+.PHONY: floorplan pdn scan place stitch cts leaves grt trunk route eco final gds views check-floorplan layout-picture tree-report cell-count trunk-picture
 
 OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(THREADS)
 
@@ -13,6 +13,7 @@ STITCH_INPUTS = flow/stitch.tcl flow/chains.tcl $(PLACE_INPUTS)
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
 LEAVES_INPUTS = flow/leaves.tcl $(CTS_INPUTS)
 GRT_INPUTS = flow/grt.tcl flow/landing.tcl scripts/trunk_nets.tcl scripts/trunk_landing.tcl $(LEAVES_INPUTS)
+TRUNK_INPUTS = flow/trunk.tcl $(GRT_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
 ECO_INPUTS = flow/eco_hold.tcl flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
@@ -27,6 +28,7 @@ stitch: $(BUILD)/stitch/icb.odb
 cts: $(BUILD)/cts/icb.odb
 leaves: $(BUILD)/leaves/icb.odb
 grt: $(BUILD)/grt/icb.odb
+trunk: $(BUILD)/trunk/icb.odb
 route: $(BUILD)/route/icb.odb
 eco: $(BUILD)/eco/icb.odb
 final: $(BUILD)/final/icb.odb
@@ -78,6 +80,12 @@ $(BUILD)/grt/icb.odb: $$(call stamp,grt,$$(GRT_INPUTS)) | $(BUILD)/leaves/icb.od
 	$(OPENROAD) -log $(@D)/grt.log flow/grt.tcl > $(@D)/grt.out 2>&1 || { tail -n 20 $(@D)/grt.out; exit 1; }
 	@grep -h '^landing: [0-9]\|^grt: written' $(@D)/grt.log
 	@$(call layout_check,trunk_landing,$@,,trunk_landing,$(@D)/reports) || { mv $@ $(@D)/icb_failed.odb; exit 1; }
+
+# The trunk stage is on trial (run r23) and the route stage does not read it yet.
+$(BUILD)/trunk/icb.odb: $$(call stamp,trunk,$$(TRUNK_INPUTS)) | $(BUILD)/grt/icb.odb
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/trunk.log flow/trunk.tcl > $(@D)/trunk.out 2>&1 || { tail -n 20 $(@D)/trunk.out; exit 1; }
+	@grep -h '^trunk: ' $(@D)/trunk.log
 
 $(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/grt/icb.odb
 	mkdir -p $(@D)

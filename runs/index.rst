@@ -238,6 +238,16 @@ something follows the table.
      - 0 from the router; none from the kit's deck
      - 21,947 die
      - 50,650
+   * - r23
+     - fce6ca3, r22's tree, flow of 18149c2 with the trunk stage on trial
+     - global route (tree cells moved off the M6 strap pairs), then the trunk nets alone; no whole route
+     - +0.5 at global route
+     - 0
+     - +10.0 at global route
+     - 0
+     - 55 on the trunk pass, between trunk stacks and blockages
+     - not read
+     - not counted
 Records
 -------
 
@@ -263,5 +273,6 @@ Records
    r20-leaf-slew
    r21-clean-signoff
    r22-clean-signoff
+   r23-trunk-stage
    release-1.0
    rtl-freeze

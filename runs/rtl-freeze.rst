@@ -4,8 +4,13 @@ RTL freeze
 The RTL is frozen at commit fce6ca3: every file under rtl/ and the register-file models under macros/ as they stand
 there. The last three changes before it came from reports: the window's and arbiter's gate enables (ab2e92a, run
 r04), the input registers on ``ack_valid`` and ``egr<e>_credit`` (6804e10, run r05) and the register files' write
-mask held at ones (fce6ca3, run r07). At freeze the bench passes its eleven runs, coverage is 100% of lines and
-branches, and 29 of 30 mutants are caught (19 of 20 in control logic).
+mask held at ones (fce6ca3, run r07). At freeze the bench passes its eleven runs and coverage is 100% of lines and
+branches. The sign-off run of 9bd1471 from a clean checkout reports 28 of 30 mutants caught, one more proved
+equivalent, and 19 of 20 in control logic. The survivors were 15 (a window entry gate's test enable stuck at 1), 21
+(``|head_valid`` stuck at 1 in the arbiter's unit enable) and 99 (``credit_count[6]`` stuck at 0 in a tracker's
+credit update). Since ba50cb9 the bench holds the credits at 64 through a send and a credit return in one cycle, and
+a second bench checks the clock gates themselves. Sign-off then reports 30 of 30 and 20 of 20, and 28 of 30 by the
+design's own bench alone, the figure that binds at a release, where 15 and 21 survive.
 
 A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit.
 

@@ -17,8 +17,10 @@ its hand-off package was built by `make handoff RUN=r22` on r22's build (runs/re
 ## Targets and results
 
 Figures come from run r22 in runs/ (runs/r22-clean-signoff.rst): `make signoff` from a clean checkout of 1865e89 on 8
-threads. The RTL is that of fce6ca3, frozen. The commits after 1865e89 change only the records, the documents, the
-recorded figures of runs/signoff.csv and the text of the pending row.
+threads. The RTL is that of fce6ca3, frozen. The commits after 1865e89 up to the tag v1.0 change only the records, the
+documents, the recorded figures of runs/signoff.csv and the text of the pending row. Since v1.0 the benches (ba50cb9)
+and the global-route stage (18149c2, the tree cells moved off the M6 strap pairs) have changed, and no clean `make
+signoff` has been run with them yet, so the table below is still r22's.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -51,8 +53,10 @@ finding or a failing test.
 
 Closed: the specification, interface, integration notes, review table and model-checking record; the RTL of every
 unit with all 20 register files, at a window depth of 28; the testbench (eleven runs) with its reference model,
-passing on the RTL and on both netlists, with 100% of lines and branches and 28 of 30 mutants caught (one more proved
-equivalent); the Murphi models under `make model`; constraints for `func` and `shift`; the whole flow from synthesis
+passing on the RTL and on both netlists, with 100% of lines and branches, and a second bench that checks the clock
+gates themselves; mutants: 30 of 30 caught (one more proved equivalent) and 20 of 20 in control logic, and 28 of 30 by
+the design's own bench alone, the figure that binds at a release, where survivors 15 and 21 (clock gates held open)
+remain (sign-off run `--only design,bench,mutants` on the bench of ba50cb9); the Murphi models under `make model`; constraints for `func` and `shift`; the whole flow from synthesis
 to GDS under `make signoff`, with chain stitching (17 chains, stitched again in the order of the built tree), the
 clock tree with leaf buffers placed inside their sinks' box, split leaves and leaf balancing, a leaf stage that splits
 the leaves whose clock slew the global route reads too high, global and detailed routing with no violation, a
@@ -66,17 +70,22 @@ r22. Synthesis gives the same netlist in every run.
 
 Open (listed with its figure and cause in signoff/pending):
 
-- the trunk nets are routed partly below M6 (`trunk_layers`, 2,365 segments on 466 nets in r22). The detailed router
-  has no layer range for a net, and neither routing the trunk alone first nor blocking M2 to M5 outside the pin windows
-  reached a clean result (run r10); 39 trunk pins lie under M6 supply strap pairs, with no free M6 track within the
-  0.2 um landing window, which needs a placement or grid change.
+- the trunk nets are routed partly below M6 (`trunk_layers`, 2,365 segments on 466 nets in r22), the target of release
+  1.1. Of r10's two causes, the pins under M6 strap pairs are removed at global route since 18149c2: the stage moves
+  the tree cells with such a pin (45 on r22's tree) and `trunk_landing` fails it on any pin left (70 on v1.0's global
+  route, none after). The router's own layer range cannot route a stack from an M1 pin, since M3 and M5 tracks never
+  line up. A trunk stage that routes the trunk alone with M2 to M5 blocked outside the landing windows came down to 55
+  router violations, all between trunk stacks and blockages, reserved tracks or straps; no whole design has been
+  routed with it yet (runs/r23-trunk-stage.rst), so the route stage on main is still the stock one.
 
 Known weaknesses:
 
 - hold at FF is met by 1.8 ps in r22, on a scan chain link between two egress flops on different branches of the
   tree (`egr_valid` to `egr_flit[41]`), against 8.1 ps in r21. The global route read that link at +10.7 ps, over the
   flow's hold margin of 10 ps, and routing took 8.8 ps of it; the margin was not set from a correlation of routed to
-  global-route hold slack, as the slew margin was (runs/r22-clean-signoff.rst);
+  global-route hold slack, as the slew margin was (runs/r22-clean-signoff.rst). The global-route stage and the ECO
+  now write the FF hold slack of every endpoint near the margin, in their own sessions, for
+  `scripts/hold_correlation.py`, but no whole route has been read with it yet;
 - synthesis keeps 56 unloaded `BUFx2` cells on the window's prefix spans, which the RTL marks to be kept; they serve
   no function;
 - the runs do not repeat exactly from a clean checkout: synthesis now does (r20 and r21 gave one netlist), and so do
@@ -115,7 +124,8 @@ unconnected supply), the floorplan check, and `signoff run --early` on the place
 `make signoff` rebuilds every stage to GDS with the hand-off views (`make views`: GDS, LEF abstract, netlist, SPEF,
 timing models of `func` and `shift` at SS, TT and FF, and the SDC of each mode and corner), runs the whole `signoff run
 signoff/icb.toml`, and then the own scripts `trunk-layers`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`,
-`xprop`, `vt-mix`, `scan-shift` and `idle-power`. It takes about two and a half hours on 8 threads, half of it in
+`xprop`, `vt-mix`, `scan-shift` and `idle-power`. The global-route stage runs `trunk_landing` on its own output and
+fails on any trunk pin without a free M6 or M5 track in its landing window (`make trunk-landing` runs it alone). It takes about two and a half hours on 8 threads, half of it in
 detailed routing. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`
 reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-readback`), and writes a list (FILES) of
 the commit, the run, each file's size and checksum and each report's verdict.

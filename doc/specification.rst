@@ -794,9 +794,8 @@ The trunk is to be routed in a stage of its own between global and detailed rout
 trial and the route stage does not read it yet, so the trunk is still routed with the other nets. The stage selects
 the trunk nets by the rule of ``trunk_layers``, with the same walk of the clock network, and writes their names. The
 detailed router routes those nets alone while M2 to M5 are blocked everywhere outside the landing windows. The
-blockages follow the tracks: a track is open inside a window only where its whole wire fits, and each blockage
-counts as a wire of the layer's width for spacing. The router itself places each stack's M5 part on a free track, never
-on a reserved track or a strap. The blockages are then removed and the trunk wiring is stored as FIXED, its own regular
+blockages follow the tracks: a track is open inside a window only where its whole wire fits. The router itself places
+each stack's M5 part on a free track, never on a reserved track or a strap. The blockages are then removed and the trunk wiring is stored as FIXED, its own regular
 wiring, which the router keeps in the route of every other net and in any later routing.
 
 Every register and register-file clock pin of ``clk`` lies within 5% of the period (58.8 ps) of the mean arrival at

@@ -156,9 +156,7 @@ puts "trunk: [llength $trunk_nets] trunk nets, $guide_count guides of other nets
 # M2 to M5 are blocked outside the trunk pins' landing windows for this pass only, so that
 # the trunk's only planar wire away from its pins is on M6 and M7. The blockages follow the
 # tracks: a track is open inside a window only when its whole wire fits in it, and tracks with
-# the same open spans are merged into one blockage. A merged blockage counts as a wire of the
-# layer's width for spacing, since at its true width the wide-metal spacing closed the tracks
-# beside it and left the stacks no room (run r23).
+# the same open spans are merged into one blockage.
 set landing_margin [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
 set windows {}
 foreach net $trunk_nets {
@@ -237,7 +235,6 @@ foreach layer_name {M2 M3 M4 M5} {
       } else {
         set blockage [odb::dbObstruction_create $block $layer $across_low $along_low $across_high $along_high]
       }
-      $blockage setEffectiveWidth [$layer getWidth]
       lappend blockages $blockage
       incr count
     }

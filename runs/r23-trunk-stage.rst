@@ -97,15 +97,54 @@ keep-outs, and every one lies between a trunk net and a blockage, a reserved tra
      srcs: obstruction:  net:clknet_0_g_egress\[3\].u_egress.u_queue_high.clk
      bbox = (109.6080, 141.1390) - (109.6320, 141.2270) on Layer M5
 
-A merged blockage is as wide as the tracks it covers, so the router applies the wide-metal spacing to it and closes
-the track beside it. Where a window also holds a strap between two reserved tracks, the stack had no legal M5 track
-left and was put beside the strap. The blockages now count as wires of the layer's width for spacing
-(``setEffectiveWidth``).
+A merged blockage is as wide as the tracks it covers, so the router may apply the wide-metal spacing to it and close
+the track beside it; where a window also holds a strap between two reserved tracks, the stack is left with no legal M5
+track. Marking each blockage with the layer's width for spacing (``setEffectiveWidth``) changed nothing: that run gave
+exactly 752 violations after iteration 0 again, and the router's reader of block obstructions (``setObstructions`` in
+its source) takes only the box, so the setting was taken out. A run on 7 threads with one blockage of the wire's width
+for each track and open span (18,232, 20,515, 14,255 and 15,224 blockages) tests the cause instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - merged blockages
+     - 752
+     - 171
+     - 105
+     - 61
+     - 55
+     - 55
+   * - one blockage a track
+     - 756
+     - 180
+     - 122
+     - 71
+     - 59
+     - 59
+
+One blockage a track did no better, so the blockages' width is not the cause. The markers lie where the stacks meet
+the M5 supply straps. Of the 1,525 trunk pin windows, 592 hold an M5 strap. Of the 55 markers of the merged run, 49
+lie in such a window, on 31 pins; of the 59 of the other run, 51, on 21 pins. An example is ``clkbuf_4_3_0`` of egress
+channel 3, whose input pin (109.692 to 109.734 um) has a VSS strap at 109.668 um and a VDD strap at 109.860 um within
+its window, with reserved tracks at 109.584 and 109.776 um. Its four free M5 tracks are each at exactly the minimum
+spacing from a strap or a reserved track, and the router's jogs and via enclosures on M4 and M5 at the ends of the
+stack need more (end-of-line keep-out, 15 markers in the second run). ``trunk_landing`` counts such a track as free,
+so its test of a window is too weak for the router: a stack needs an M5 track with room at its line ends, away from
+the straps.
 
 Open
 ----
 
-- The trunk stage with the effective width, and the same with one blockage for each track, were started at the end of
-  this session; their results are below if they finished.
-- No whole-design route has been made with the trunk stage, so the route stage on main is still the stock one and
-  the FF hold correlation (finding T-4) has no data yet.
+- The next change is at this cause, before any whole route: the landing count and the move at global route are to
+  hold a tree cell's trunk pins away from the M5 straps as they now hold them away from the M6 strap pairs (only
+  a few tens of pins fail, most of the 592 windows with a strap route clean), and the trunk pass is then tried again.
+- No whole-design route has been made with the trunk stage, so the route stage on main is still the stock one, and
+  the FF hold correlation (finding T-4) has no data yet. The next step is a whole route from the trunk stage's output
+  once the trunk pass ends clean, with ``trunk_layers`` comparing the stage's list of nets (finding T-1).

@@ -56,7 +56,7 @@ unit with all 20 register files, at a window depth of 28; the testbench (eleven 
 passing on the RTL and on both netlists, with 100% of lines and branches, and a second bench that checks the clock
 gates themselves; mutants: 30 of 30 caught (one more proved equivalent) and 20 of 20 in control logic, and 28 of 30 by
 the design's own bench alone, the figure that binds at a release, where survivors 15 and 21 (clock gates held open)
-remain (sign-off run `--only design,bench,mutants` on the bench of ba50cb9); the Murphi models under `make model`; constraints for `func` and `shift`; the whole flow from synthesis
+remain (the CI run of cf5136d); the Murphi models under `make model`; constraints for `func` and `shift`; the whole flow from synthesis
 to GDS under `make signoff`, with chain stitching (17 chains, stitched again in the order of the built tree), the
 clock tree with leaf buffers placed inside their sinks' box, split leaves and leaf balancing, a leaf stage that splits
 the leaves whose clock slew the global route reads too high, global and detailed routing with no violation, a
@@ -75,8 +75,9 @@ Open (listed with its figure and cause in signoff/pending):
   the tree cells with such a pin (45 on r22's tree) and `trunk_landing` fails it on any pin left (70 on v1.0's global
   route, none after). The router's own layer range cannot route a stack from an M1 pin, since M3 and M5 tracks never
   line up. A trunk stage that routes the trunk alone with M2 to M5 blocked outside the landing windows came down to 55
-  router violations, all between trunk stacks and blockages, reserved tracks or straps; no whole design has been
-  routed with it yet (runs/r23-trunk-stage.rst), so the route stage on main is still the stock one.
+  router violations, 49 of them in landing windows that also hold an M5 supply strap, where the M5 tracks left are at
+  the minimum spacing from straps and reserved tracks; no whole design has been routed with it yet
+  (runs/r23-trunk-stage.rst), so the route stage on main is still the stock one.
 
 Known weaknesses:
 

@@ -245,7 +245,7 @@ something follows the table.
      - 0
      - +10.0 at global route
      - 0
-     - 55 on the trunk pass, between trunk stacks and blockages
+     - 55 on the trunk pass (38 after the stubborn iteration; 788 trunk_layers exceptions on it)
      - not read
      - not counted
 Records

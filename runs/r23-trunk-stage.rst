@@ -129,6 +129,22 @@ for each track and open span (18,232, 20,515, 14,255 and 15,224 blockages) tests
      - 59
      - 59
 
+That run went on to the router's stubborn-tiles iteration (6), which took 19 minutes and 36 GB on 7 threads and
+left 38 violations (34 metal spacing, 30 of them on M5). Its database, with the blockages taken out, was checked:
+
+::
+
+   trunk_layers: FAIL 788 exceptions on 466 trunk nets, first: net pclk: M4 at (15.909 46.176) (16.200 46.200),
+   away from the net's pins
+   reserved_tracks: PASS
+
+The 788 exceptions (70 on M2, 115 on M3, 115 on M4, 137 on M5 and 351 vias, on 178 nets) show a second fault of the
+blockages: they open the union of all trunk windows, so a net's stack can run into the window of a neighbouring trunk
+pin, often the other pin of the same buffer, and a shape that spans two windows, or lies in another net's window, is
+not within a window of its own net. The picture (runs/r23-trunk.png, made by ``make trunk-picture``'s script from
+that database) shows the trunk on M6 and M7 with its short pieces below M6 marked. The blockages must open each window only to its own net, which a blockage shared
+by every net cannot do. No trunk shape lay on a reserved track.
+
 One blockage a track did no better, so the blockages' width is not the cause. The markers lie where the stacks meet
 the M5 supply straps. Of the 1,525 trunk pin windows, 592 hold an M5 strap. Of the 55 markers of the merged run, 49
 lie in such a window, on 31 pins; of the 59 of the other run, 51, on 21 pins. An example is ``clkbuf_4_3_0`` of egress
@@ -142,9 +158,14 @@ the straps.
 Open
 ----
 
-- The next change is at this cause, before any whole route: the landing count and the move at global route are to
-  hold a tree cell's trunk pins away from the M5 straps as they now hold them away from the M6 strap pairs (only
-  a few tens of pins fail, most of the 592 windows with a strap route clean), and the trunk pass is then tried again.
+- Where windows of different nets overlap or touch, the blockages cannot keep a stack inside its own net's window.
+  Either the trunk pins of different nets are kept apart by more than two margins, or each net is routed with
+  blockages of its own, or the stacks are drawn on free tracks by script and only M6 and M7 are left to the router
+  (the second way of the plan). The choice is open.
+- The rule that the move must apply is not yet found. Most of the 592 windows with an M5 strap route clean. A first
+  test that asks for one more M5 track of clearance from straps and reserved tracks flags 77 pins on this global
+  route, but only 9 of them are among the 31 pins with markers, so that rule alone would not remove the cause. The
+  markers are to be read pin by pin with the stack's shapes on M3 to M5 before the landing count is changed.
 - No whole-design route has been made with the trunk stage, so the route stage on main is still the stock one, and
   the FF hold correlation (finding T-4) has no data yet. The next step is a whole route from the trunk stage's output
   once the trunk pass ends clean, with ``trunk_layers`` comparing the stage's list of nets (finding T-1).

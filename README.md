@@ -76,7 +76,8 @@ Open (listed with its figure and cause in signoff/pending):
   route, none after). The router's own layer range cannot route a stack from an M1 pin, since M3 and M5 tracks never
   line up. A trunk stage that routes the trunk alone with M2 to M5 blocked outside the landing windows came down to 55
   router violations, 49 of them in landing windows that also hold an M5 supply strap, where the M5 tracks left are at
-  the minimum spacing from straps and reserved tracks; no whole design has been routed with it yet
+  the minimum spacing from straps and reserved tracks, and its blockages open every trunk window to every net, so
+  stacks ran into neighbouring windows (788 exceptions on the trunk alone); no whole design has been routed with it yet
   (runs/r23-trunk-stage.rst), so the route stage on main is still the stock one.
 
 Known weaknesses:
@@ -132,9 +133,10 @@ reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-r
 the commit, the run, each file's size and checksum and each report's verdict.
 
 Other targets: `make bench` (quick Verilator runs), `make model`, one target for each stage (`synth`, `floorplan`,
-`pdn`, `scan`, `place`, `stitch`, `cts`, `leaves`, `grt`, `route`, `eco`, `final`; the ECO stage swaps cell thresholds on the
-routed database to repair setup at SS, leaves alone the cells under the hold margin at FF, and touches no wire), `make check-NAME-bad` for each own script and for the readback,
-`make layout-picture`, the run-record reports `make tree-report`, `make cell-count` and `make trunk-picture` on
-`REPORT_DB` (the final database by default), and `make reports`, which prints the figures of the integration notes
-from a finished build. A stage reruns when the content of its inputs changes. `build/` may be a link to a folder
-outside the checkout.
+`pdn`, `scan`, `place`, `stitch`, `cts`, `leaves`, `grt`, `route`, `eco`, `final`, and `trunk`, the trunk stage on
+trial, which the route stage does not read yet; the ECO stage swaps cell thresholds on the routed database to repair
+setup at SS, leaves alone the cells under the hold margin at FF, and touches no wire), `make check-NAME-bad` for each
+own script and for the readback, `make layout-picture`, the run-record reports `make tree-report`, `make cell-count`
+and `make trunk-picture` on `REPORT_DB` (the final database by default), and `make reports`, which prints the figures
+of the integration notes from a finished build. A stage reruns when the content of its inputs changes. `build/` may be
+a link to a folder outside the checkout.

@@ -201,9 +201,12 @@ has its failing case and the fix that the plan took.
      - A via stack drawn straight up from an M1 pin puts its M5 part on the nearest M5 track, one in four of which
        is reserved, and script-drawn M7 wire meets reserved tracks and strap pairs.
      - serious
-     - No trunk shape is drawn by script. The router draws every stack and wire, with the reserved tracks blocked as
-       in every route, and the trunk pass only adds blockages on M2 to M5 outside the landing windows.
-     - ``reserved_tracks`` and the router's violations on every trial, runs/r23-trunk-stage.rst
+     - The script draws only each pin's pad (a VIA56 with its M5 and M6 pieces), at a site on an M5 track that is
+       not reserved, 72 nm from every strap and 24 nm from every track obstruction (Clocking in the
+       specification). The router draws every stack below the pad and every M6 and M7 wire, with the reserved
+       tracks blocked as in every route.
+     - ``reserved_tracks`` and the router's violations on every trial, runs/r23-trunk-stage.rst and
+       runs/r24-trunk-pads.rst
    * - T-3
      - Without M6 straps nothing joins the vertical M5 and M7 straps and the register files' grid to M8 and M9; a gap
        over tree cells cannot be drawn at the grid stage, before the tree; the headroom is the block's released share

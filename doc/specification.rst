@@ -762,15 +762,43 @@ count as reaching the pin when they lie wholly within 0.2 um of the pin's box. T
 for the offsets between the tracks of M2 to M6 and for no wire that runs between two pins. This window is fixed and
 is the one that ``trunk_layers`` applies.
 
-A pin under a pair of M6 supply straps has no free M6 track within its window, so no router can meet the rule there.
-The flow moves such tree cells rather than the grid. M6 is the only layer that joins the vertical M5 and M7 straps and
-the register files' grid to M8 and M9, so it stays whole, and a gap over a tree cell could be drawn only after the tree
-is final, long after the grid stage, and would change the block's IR drop and its share in *ICB integration notes*.
-At the start of the global-route stage, each tree cell with a trunk pin whose window has no free M6 track moves to
-the nearest site, within four rows and twelve sites, where every one of its trunk pins has one, and the placer then
-legalizes the cells around it with the padding set. Every tree cell is then FIRM, so that hold repair and
-legalization at global route cannot move it back. The own script ``trunk_landing`` counts the trunk pins without a
-free M6 track, or without a free M5 track that is not reserved, on that stage's output, and fails the stage on any.
+Each stack ends in a pad: a VIA56 at a site whose x is an M5 track that is not reserved and whose y is an M6 track,
+with an M5 piece of 24 x 84 nm and an M6 piece of 72 x 32 nm around it (each the layer's minimum area), both wholly
+inside the window. A site is free when the M5 piece keeps 72 nm from every supply shape and macro obstruction (the
+kit's spacing to wide metal, and every strap is wider than 24 nm) and 24 nm from a track obstruction, and the M6
+piece keeps 72 nm and 32 nm likewise. Pads keep 72 nm apart on M5 and 96 nm on M6 (one free track, so that the
+tree's double spacing holds on M6 and M7, and no notch between two pads of one net). The rule is in
+``scripts/trunk_pads.tcl`` and is the one used by the global-route stage, the trunk stage and ``trunk_landing``.
+
+A pin under a pair of M6 supply straps, or beside an M5 strap, has no free site within its window, so no router
+can meet the rule there. The flow moves such tree cells rather than the grid. M6 is the only layer that joins the
+vertical M5 and M7 straps and the register files' grid to M8 and M9, so it stays whole, and a gap over a tree cell
+could be drawn only after the tree is final, long after the grid stage, and would change the block's IR drop and
+its share in *ICB integration notes*. At the start of the global-route stage, each tree cell with a trunk pin
+without a free site moves to the nearest site, within four rows and twelve sites, where every one of its trunk pins
+has one. The pads are then assigned as the trunk stage assigns them (the pins with the fewest sites first, each at
+its nearest free site, neighbouring pads lifted and placed again where every site is taken), and a cell with a pin
+left without a pad moves likewise, up to three rounds. The placer then legalizes the cells around them with the
+padding set. Every tree cell is then FIRM, so that hold repair and legalization at global route cannot move it
+back. The own script ``trunk_landing`` counts the trunk pins without a free site or without a pad on that stage's
+output, and fails the stage on any.
+
+The trunk is to be routed in a stage of its own between global and detailed routing (``make trunk``). The stage is
+on trial (runs r23 and r24) and the route stage does not read it yet, so the trunk is still routed with the other
+nets. The stage selects the trunk nets by the rule of ``trunk_layers``, with the same walk of the
+clock network, writes their names, and assigns the pads. For the pass, each trunk pin is taken off its net onto a
+stack net of its own that ends in a terminal on the pin's M5 pad, and each trunk net gets a terminal on each of its
+M6 pads; the global router routes those nets again, incrementally, and the detailed router routes them alone. A
+stack thus runs from its pin to a pad inside the pin's own window, and the trunk net runs between pads, on M6 and
+M7 since its guides lie there. Each trunk net's wiring then becomes one FIXED wire of its own: the pass's M6 and M7
+wiring, each pad's VIA56 with its M5 and M6 pieces, and each pin's stack; the pins go back to their trunk net, the
+pass's nets and terminals are removed, and every net's guides are restored as the global route left them. The
+detailed router keeps FIXED wiring, so that in the route stage it would route every other net around the trunk.
+The stacks and the trunk nets are routed in two passes, the second in a session of its own, since the router takes
+its layer range once a session; the stage fails on any router violation of either pass and on any exception of
+``trunk_layers`` on its output. The tree's double spacing, the tree builder's rule on the root net of each
+branch, is kept on M6 and M7; on M2 to M5 the stage sets it to the layers' own width and spacing, since a trunk
+net has only its stacks there, each within 0.2 um of its pin, and double spacing would leave no pad beside a strap.
 
 The tree is built in the flow's clock-tree stage as follows:
 
@@ -789,14 +817,6 @@ The tree is built in the flow's clock-tree stage as follows:
   estimates came nearest to sign-off's arrivals on the routed design (run r09).
 * Trunk nets, every clock net that does not only clock registers and register files, are routed on M6 and M7, and leaf
   nets on the signal layers.
-
-The trunk is to be routed in a stage of its own between global and detailed routing (``make trunk``). The stage is on
-trial and the route stage does not read it yet, so the trunk is still routed with the other nets. The stage selects
-the trunk nets by the rule of ``trunk_layers``, with the same walk of the clock network, and writes their names. The
-detailed router routes those nets alone while M2 to M5 are blocked everywhere outside the landing windows. The
-blockages follow the tracks: a track is open inside a window only where its whole wire fits. The router itself places
-each stack's M5 part on a free track, never on a reserved track or a strap. The blockages are then removed and the trunk wiring is stored as FIXED, its own regular
-wiring, which the router keeps in the route of every other net and in any later routing.
 
 Every register and register-file clock pin of ``clk`` lies within 5% of the period (58.8 ps) of the mean arrival at
 each corner. The own script ``clock_skew`` holds the tree to this on the routed database at SS and FF.
@@ -1139,7 +1159,8 @@ missing input or a line it cannot read, and has a bad input under tests/cases th
        stack, and none lies above M7
      - routed database
    * - ``trunk_landing``
-     - every trunk pin's 0.2 um window holds a free M6 track and a free M5 track that is not reserved
+     - every trunk pin's 0.2 um window holds a free pad site (Clocking) and the pad assignment gives every trunk pin
+       a pad
      - global-route database, in that stage
    * - ``padding``
      - the site on each side of every scan flop and every cell with five or more signal pins holds only filler

@@ -1,57 +1,18 @@
 source [file join $flow_dir .. scripts trunk_nets.tcl]
 
-# A trunk pin must reach M6 by a via stack inside its landing window, the pin's box grown by
-# 0.2 um, so an M6 track free of the supply straps must cross that window. A tree cell whose
-# trunk pin lies under an M6 strap pair is moved to the nearest free site where every trunk pin
-# has one, and every tree cell is then made FIRM so that later repair and legalization keep it.
-set landing_margin 0.2
+source [file join $flow_dir .. scripts trunk_pads.tcl]
+
+# A trunk pin must reach M6 by a via stack that ends in a pad inside its landing window, the
+# pin's box grown by 0.2 um, so the window must hold a free pad site (scripts/trunk_pads.tcl: an
+# M5 track that is not reserved and an M6 track, each 72 nm from the supply straps, the spacing
+# of the kit's wide-metal rule). A tree cell with a trunk pin without a site is moved to the
+# nearest free site where every trunk pin has one, and every tree cell is then made FIRM so that
+# later repair and legalization keep it.
 set landing_rows 4
 set landing_sites 12
 
-proc free_m6_tracks {block} {
-  set tech [ord::get_db_tech]
-  set layer [$tech findLayer M6]
-  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-  set bands {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M6"} {
-          lappend bands [list [expr {[$sbox yMin] - $clearance}] [expr {[$sbox yMax] + $clearance}]]
-        }
-      }
-    }
-  }
-  set free {}
-  foreach y [[$block findTrackGrid $layer] getGridY] {
-    set open 1
-    foreach band $bands {
-      if {$y > [lindex $band 0] && $y < [lindex $band 1]} {
-        set open 0
-        break
-      }
-    }
-    if {$open} {
-      lappend free $y
-    }
-  }
-  return $free
-}
-
 proc lands {iterm} {
-  global free_tracks landing_reach
-  set box [$iterm getBBox]
-  set low [expr {[$box yMin] - $landing_reach}]
-  set high [expr {[$box yMax] + $landing_reach}]
-  set k [lsearch -sorted -integer -bisect $free_tracks $low]
-  set y [lindex $free_tracks [expr {$k + 1}]]
-  if {$k >= 0 && [lindex $free_tracks $k] == $low} {
-    set y $low
-  }
-  return [expr {$y ne "" && $y <= $high}]
+  return [expr {[llength [pad_sites $iterm]] > 0}]
 }
 
 proc cell_lands {inst} {
@@ -82,14 +43,7 @@ proc site_free {row_y x0 x1 self} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set via_m5 0
-foreach box [[$tech findVia VIA56] getBoxes] {
-  if {[[$box getTechLayer] getName] eq "M5"} {
-    set via_m5 [$box yMax]
-  }
-}
-set landing_reach [expr {round($landing_margin * $dbu) - $via_m5}]
-set free_tracks [free_m6_tracks $block]
+set obstacle_count [pad_obstacles $block]
 
 walk_clock_network $block {clk pclk}
 foreach net $trunk_nets {
@@ -128,7 +82,7 @@ foreach inst [concat $tree_cells $fixed_cells] {
   }
 }
 
-# each tree cell with a trunk pin under a strap pair moves to the nearest site that lands
+# each tree cell with a trunk pin without a pad site moves to the nearest site where all land
 set candidates {}
 for {set dy -$landing_rows} {$dy <= $landing_rows} {incr dy} {
   for {set dx -$landing_sites} {$dx <= $landing_sites} {incr dx} {
@@ -140,15 +94,14 @@ for {set dy -$landing_rows} {$dy <= $landing_rows} {incr dy} {
 set candidates [lsort -integer -index 0 $candidates]
 set moved {}
 set stuck {}
-foreach inst $tree_cells {
-  if {[cell_lands $inst]} {
-    continue
-  }
+
+# moves inst to the nearest free site where the predicate holds; 1 when moved
+proc move_cell {inst predicate} {
+  global candidates site_width row_height row_orient row_span occupied moved dbu
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   set box [$inst getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
-  set placed 0
   foreach candidate $candidates {
     lassign $candidate distance dx dy
     set new_x [expr {$x + $dx * $site_width}]
@@ -167,18 +120,61 @@ foreach inst $tree_cells {
     }
     $inst setOrient $row_orient($new_y)
     $inst setLocation $new_x $new_y
-    if {[cell_lands $inst]} {
+    if {[$predicate $inst]} {
+      # the old span stays taken, which only makes later moves more careful
       lappend occupied($new_y) [list $new_x [expr {$new_x + $width}] $inst]
       lappend moved [format "%s by (%.3f %.3f) um" [$inst getName] \
         [expr {double($dx * $site_width) / $dbu}] [expr {double($dy * $row_height) / $dbu}]]
-      set placed 1
-      break
+      return 1
     }
     $inst setOrient $orient
     $inst setLocation $x $y
   }
-  if {!$placed} {
+  return 0
+}
+
+foreach inst $tree_cells {
+  if {![cell_lands $inst] && ![move_cell $inst cell_lands]} {
     lappend stuck [$inst getName]
+  }
+}
+
+# Every pin with a site is not yet every pin with a pad: the pads of neighbouring pins take
+# each other's room. The pads are assigned as the trunk stage assigns them, and each cell with a
+# pin left without a pad moves to the nearest site where each of its trunk pins has a site that
+# the pads already placed leave free; then the pads are assigned again, up to three rounds.
+proc cell_pads_fit {inst} {
+  global is_trunk
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![info exists is_trunk([$net getName])]} {
+      continue
+    }
+    set fits 0
+    foreach site [pad_sites $iterm] {
+      lassign $site distance x y
+      if {[pad_free $x $y [list [$net getName] move]]} {
+        set fits 1
+        break
+      }
+    }
+    if {!$fits} {
+      return 0
+    }
+  }
+  return 1
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set assignment [pad_assign [pad_pins $trunk_nets]]
+  set failed_cells [lsort -unique [lmap iterm [dict get $assignment failed_iterms] {$iterm getInst}]]
+  puts "landing: pad round $round, [llength [dict get $assignment failed_iterms]] pins without a pad"
+  if {[llength $failed_cells] == 0} {
+    break
+  }
+  foreach inst $failed_cells {
+    if {![move_cell $inst cell_pads_fit]} {
+      lappend stuck [$inst getName]
+    }
   }
 }
 foreach inst $tree_cells {
@@ -187,7 +183,7 @@ foreach inst $tree_cells {
 if {[llength $moved] > 0} {
   detailed_placement
 }
-puts "landing: [llength $free_tracks] free M6 tracks, [llength $tree_cells] tree cells made FIRM, [llength $moved] moved to a free M6 track, [llength $stuck] with no free site in reach"
+puts "landing: $obstacle_count supply shapes and obstructions on M5 and M6, [llength $tree_cells] tree cells made FIRM, [llength $moved] moved to a free pad site, [llength $stuck] with no free site in reach"
 foreach line $moved {
   puts "landing: moved $line"
 }

@@ -12,8 +12,8 @@ PLACE_INPUTS = flow/place.tcl $(SCAN_INPUTS) constraints/icb_func.sdc
 STITCH_INPUTS = flow/stitch.tcl flow/chains.tcl $(PLACE_INPUTS)
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
 LEAVES_INPUTS = flow/leaves.tcl $(CTS_INPUTS)
-GRT_INPUTS = flow/grt.tcl flow/landing.tcl scripts/trunk_nets.tcl scripts/trunk_landing.tcl $(LEAVES_INPUTS)
-TRUNK_INPUTS = flow/trunk.tcl $(GRT_INPUTS)
+GRT_INPUTS = flow/grt.tcl flow/landing.tcl scripts/trunk_nets.tcl scripts/trunk_pads.tcl scripts/trunk_landing.tcl $(LEAVES_INPUTS)
+TRUNK_INPUTS = flow/trunk.tcl flow/trunk_m67.tcl flow/trunk_procs.tcl scripts/trunk_layers.tcl $(GRT_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
 ECO_INPUTS = flow/eco_hold.tcl flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
@@ -81,12 +81,14 @@ $(BUILD)/grt/icb.odb: $$(call stamp,grt,$$(GRT_INPUTS)) | $(BUILD)/leaves/icb.od
 	@grep -h '^landing: [0-9]\|^grt: written' $(@D)/grt.log
 	@$(call layout_check,trunk_landing,$@,,trunk_landing,$(@D)/reports) || { mv $@ $(@D)/icb_failed.odb; exit 1; }
 
-# The trunk stage is on trial (run r23) and the route stage does not read it yet.
 $(BUILD)/trunk/icb.odb: $$(call stamp,trunk,$$(TRUNK_INPUTS)) | $(BUILD)/grt/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/trunk.log flow/trunk.tcl > $(@D)/trunk.out 2>&1 || { tail -n 20 $(@D)/trunk.out; exit 1; }
-	@grep -h '^trunk: ' $(@D)/trunk.log
+	$(OPENROAD) -log $(@D)/trunk_m67.log flow/trunk_m67.tcl > $(@D)/trunk_m67.out 2>&1 || { tail -n 20 $(@D)/trunk_m67.out; exit 1; }
+	@grep -h '^trunk: ' $(@D)/trunk.log $(@D)/trunk_m67.log
+	@$(call layout_check,trunk_layers,$@,,trunk_layers,$(@D)/reports) || { mv $@ $(@D)/icb_failed.odb; exit 1; }
 
+# The trunk stage is on trial (runs r23 and r24) and the route stage does not read it yet.
 $(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/grt/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/route.log flow/route.tcl > $(@D)/route.out 2>&1 || { tail -n 20 $(@D)/route.out; exit 1; }

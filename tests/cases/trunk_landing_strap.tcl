@@ -53,6 +53,6 @@ $inst setLocation $x $row_y
 write_db $::env(BAD_DB)
 set expect [open $::env(BAD_EXPECT) w]
 puts $expect "[$inst getName]/"
-puts $expect "no free M6 track"
+puts $expect "no free pad site"
 close $expect
 puts "planted: [$inst getName] moved to the row at y [expr {$row_y / 1000.0}] um under the M6 strap pair at [expr {$best / 1000.0}] um"

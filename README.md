@@ -127,14 +127,16 @@ unconnected supply), the floorplan check, and `signoff run --early` on the place
 timing models of `func` and `shift` at SS, TT and FF, and the SDC of each mode and corner), runs the whole `signoff run
 signoff/icb.toml`, and then the own scripts `trunk-layers`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`,
 `xprop`, `vt-mix`, `scan-shift` and `idle-power`. The global-route stage runs `trunk_landing` on its own output and
-fails on any trunk pin without a free M6 or M5 track in its landing window (`make trunk-landing` runs it alone). It takes about two and a half hours on 8 threads, half of it in
+fails on any trunk pin without a free pad site in its landing window or without a pad (`make trunk-landing` runs it
+alone), and the trunk stage runs `trunk_layers` on its own output and fails on any exception. It takes about two and a half hours on 8 threads, half of it in
 detailed routing. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`
 reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-readback`), and writes a list (FILES) of
 the commit, the run, each file's size and checksum and each report's verdict.
 
 Other targets: `make bench` (quick Verilator runs), `make model`, one target for each stage (`synth`, `floorplan`,
 `pdn`, `scan`, `place`, `stitch`, `cts`, `leaves`, `grt`, `route`, `eco`, `final`, and `trunk`, the trunk stage on
-trial, which the route stage does not read yet; the ECO stage swaps cell thresholds on the routed database to repair
+trial, which routes the clock trunk alone from pads placed in each trunk pin's landing window and which the route
+stage does not read yet; the ECO stage swaps cell thresholds on the routed database to repair
 setup at SS, leaves alone the cells under the hold margin at FF, and touches no wire), `make check-NAME-bad` for each
 own script and for the readback, `make layout-picture`, the run-record reports `make tree-report`, `make cell-count`
 and `make trunk-picture` on `REPORT_DB` (the final database by default), and `make reports`, which prints the figures

@@ -248,6 +248,17 @@ something follows the table.
      - 55 on the trunk pass (38 after the stubborn iteration; 788 trunk_layers exceptions on it)
      - not read
      - not counted
+   * - r24
+     - fce6ca3, r22's tree, flow of 085d21c with the trunk stage on trial
+     - global route (tree cells moved until every trunk pin has a pad), then the trunk stage in three trials
+     - -53.6 at global route
+     - -1.67
+     - +10.0 at global route
+     - 0
+     - stacks 0; trunk pass 0 with 1,077 trunk_layers exceptions, or DRT-0255 when held to M6 and M7
+     - not read
+     - not counted
+
 Records
 -------
 
@@ -274,5 +285,6 @@ Records
    r21-clean-signoff
    r22-clean-signoff
    r23-trunk-stage
+   r24-trunk-pads
    release-1.0
    rtl-freeze

@@ -19,8 +19,8 @@ its hand-off package was built by `make handoff RUN=r22` on r22's build (runs/re
 Figures come from run r22 in runs/ (runs/r22-clean-signoff.rst): `make signoff` from a clean checkout of 1865e89 on 8
 threads. The RTL is that of fce6ca3, frozen. The commits after 1865e89 up to the tag v1.0 change only the records, the
 documents, the recorded figures of runs/signoff.csv and the text of the pending row. Since v1.0 the benches (ba50cb9)
-and the global-route stage (18149c2, the tree cells moved off the M6 strap pairs) have changed, and no clean `make
-signoff` has been run with them yet, so the table below is still r22's.
+and the global-route stage (18149c2 and 085d21c: tree cells moved until every trunk pin has a landing pad) have
+changed, and no clean `make signoff` has been run with them yet, so the table below is still r22's.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -71,16 +71,24 @@ r22. Synthesis gives the same netlist in every run.
 Open (listed with its figure and cause in signoff/pending):
 
 - the trunk nets are routed partly below M6 (`trunk_layers`, 2,365 segments on 466 nets in r22), the target of release
-  1.1. Of r10's two causes, the pins under M6 strap pairs are removed at global route since 18149c2: the stage moves
-  the tree cells with such a pin (45 on r22's tree) and `trunk_landing` fails it on any pin left (70 on v1.0's global
-  route, none after). The router's own layer range cannot route a stack from an M1 pin, since M3 and M5 tracks never
-  line up. A trunk stage that routes the trunk alone with M2 to M5 blocked outside the landing windows came down to 55
-  router violations, 49 of them in landing windows that also hold an M5 supply strap, where the M5 tracks left are at
-  the minimum spacing from straps and reserved tracks, and its blockages open every trunk window to every net, so
-  stacks ran into neighbouring windows (788 exceptions on the trunk alone); no whole design has been routed with it yet
-  (runs/r23-trunk-stage.rst), so the route stage on main is still the stock one.
+  1.1; the route stage on main is still the stock one. Since 085d21c every trunk pin gets a landing pad in its window,
+  72 nm from the straps (the kit's wide-metal spacing, which r23's landing rule missed and where most of r23's router
+  violations lay); the global-route stage moves tree cells until every pin has one (103 on r22's tree) and
+  `trunk_landing` fails it otherwise. The trunk stage, still on trial, routes each pin's stack to its pad with no
+  router violation, but the trunk nets between their pads either take M4 and M5 where the router may use them
+  (973 to 1,077 exceptions) or, held to M6 and M7, find no path in the window's centre column (`DRT-0255`), where one
+  M7 track in four is reserved, and 8 of 1,525 stacks reach out of their window. Whole-design attempt 1, the stock
+  route stage on a trial trunk stage's output, routed clean (no router violation, no antenna, supply clean, padding
+  and reserved_tracks passing) and kept every trunk wire, with 1,084 `trunk_layers` exceptions against r22's 2,365;
+  two M6 markers of that trunk pass are unproven (runs/r24-trunk-pads.rst). Two attempts remain before the item may
+  stand as a listed miss.
 
 Known weaknesses:
+
+- with the landing pads, the global-route stage's hold repair put `HB4xp67` hold cells (135 to 142 ps at SS) at the
+  outputs of arbiter copy registers, ahead of their functional loads, and that stage ended at -53.6 ps of setup at SS
+  (47 endpoints) on r22's tree where r23's ended at +0.5 ps (runs/r24-trunk-pads.rst); no routed design has shown
+  whether the ECO's threshold repair recovers it;
 
 - hold at FF is met by 1.8 ps in r22, on a scan chain link between two egress flops on different branches of the
   tree (`egr_valid` to `egr_flit[41]`), against 8.1 ps in r21. The global route read that link at +10.7 ps, over the

@@ -222,7 +222,8 @@ has its failing case and the fix that the plan took.
      - The global-route stage writes the FF hold slack of every endpoint within 40 ps, with ``scan_en`` free, in its
        own session, and the ECO's check writes the routed figures. The margin is to be the worst difference, read on
        a whole route with the new trunk, plus a stated allowance.
-     - ``scripts/hold_correlation.py`` on a whole route with the trunk stage; open until that route exists
+     - ``scripts/hold_correlation.py`` on whole-design attempt 1 (runs/r24-trunk-pads.rst): up to 27.6 ps lost to
+       routing, and the ingress port registers over 53 ps; open until the trunk method is chosen and the margin set
    * - T-5
      - Moved tree cells that stay PLACED can be pushed back under a strap pair by the global-route stage's hold
        repair and legalization, and a session without the padding set can put a buffer into a flop's padded site.

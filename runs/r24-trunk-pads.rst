@@ -195,5 +195,51 @@ The router kept every FIXED trunk wire and routed the other 52,000 nets around i
 does not include the trunk pass's two M6 markers, which lie between FIXED shapes that the route does not check, so
 they stand unproven either way until sign-off's DRC reads them; they come from the 32 nm pad clearance within a net
 that this commit replaces with 96 nm. The attempt is the first of the three that the release allows, at causes A
-and B; its figure is 1,084 exceptions against r22's 2,365. Timing after the route was not read: the ECO and final
-stages were not run on it, so the hold correlation (finding T-4) still waits.
+and B; its figure is 1,084 exceptions against r22's 2,365.
+
+Timing of attempt 1
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of this commit ran on attempt 1's route (guard, threshold repair, apply, check; 4 threads), and
+``clock_skew`` on its output at SS and FF. Not run: the final stage, sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r22 (v1.0, routed)
+     - attempt 1 at global route
+     - attempt 1 routed
+   * - setup at SS
+     - +21.6 ps at sign-off
+     - -53.55 ps, 47 endpoints
+     - -32.96 ps (42 endpoints) before the ECO, +20.61 ps after its 16 threshold swaps
+   * - hold at FF (flow's session, ``scan_en`` free)
+     - +1.8 ps at sign-off
+     - +10.0 ps (margin)
+     - -24.20 ps (12 endpoints) before the ECO, **-13.31 ps (11 endpoints) after it**
+   * - insertion delay, mean late arrival at the flops, SS / FF
+     - 507.7 / 280.1 ps
+     - not read
+     - 515.0 / 286.2 ps
+   * - register clock spread, late, SS / FF (``clock_skew``)
+     - 88.6 / 57.4 ps, PASS
+     - not read
+     - 90.0 / 73.0 ps, PASS
+   * - port registers, late, latest after their mean at SS
+     - 22.1 ps
+     - not read
+     - 46.8 ps (spread 76.7 ps)
+
+The hold misses after the ECO are port and synchronizer endpoints: ``g_ingress[2].u_ingress.input_valid_reg/D``
+-13.31 ps, the other ingress ``input_valid`` registers -8.73 and -6.90 ps, ``g_ingress[2].u_ingress.input_valid_reg/SI``
+-6.75 ps, arbiter operation registers down to -3.64 ps and ``g_egress[1].u_egress.u_queue_low.u_macro/wdata_in[39]``
+-2.75 ps. The ingress registers were read over 40 ps at global route, so routing took more than 53 ps from them: their
+leaf clocks arrive 60 to 76 ps after the mean once routed (the ECO swapped five clock buffers to LVT for the spread, three of them on these registers' leaves),
+and their port budgets follow the clock. ``scripts/hold_correlation.py`` on the two reports (global route of the
+first trunk trial's build, and the ECO's check) gives, over the 1,803 endpoints read under 25 ps at global route,
+a loss to routing of 27.60 ps at worst and 0.63 ps at the median; the routed report carries OpenSTA's note that
+``clk`` and ``pclk`` share no period, which the script now names and passes over (it failed on it as an unparsed
+line first). The global-route hold margin of 10 ps therefore does not cover this trunk, and finding T-4 stands
+open: the margin is to be set on the trunk method that is finally chosen, and the port registers' clock shift is a
+cause of its own, since their endpoints were far from the margin at global route.

@@ -5,6 +5,8 @@ import sys
 
 LINE = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
 SKIP = re.compile(r"^(min_delay/hold group \S+|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+|)$")
+# OpenSTA's note that clk and pclk share no period comes with the report; it names no endpoint
+KNOWN_WARNING = "[WARNING STA-1010] No common period was found between clocks clk and pclk."
 
 
 def read(path):
@@ -19,6 +21,8 @@ def read(path):
             endpoint = match.group(1)
             slack = float(match.group(5))
             slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+        elif line.strip() == KNOWN_WARNING:
+            print(f"hold_correlation: {path}: {KNOWN_WARNING}")
         elif not SKIP.match(line.strip()):
             sys.exit(f"hold_correlation: FAIL unparsed line in {path}: {line!r}")
     if not slacks:

@@ -82,6 +82,10 @@ Open (listed with its figure and cause in signoff/pending):
   and reserved_tracks passing) and kept every trunk wire, with 1,084 `trunk_layers` exceptions against r22's 2,365;
   two M6 markers of that trunk pass are unproven (runs/r24-trunk-pads.rst). Two attempts remain before the item may
   stand as a listed miss.
+- timing with the new trunk: on attempt 1, after the ECO, setup at SS is met (+20.6 ps) but hold at FF misses by
+  13.3 ps on the ingress `input_valid` registers, whose clocks arrive 60 to 76 ps after the mean once the trunk is
+  routed this way; routing took up to 27.6 ps of hold from endpoints under 25 ps at global route, so the flow's
+  10 ps margin does not cover it (finding T-4, runs/r24-trunk-pads.rst).
 
 Known weaknesses:
 

@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage grt
+# The trunk nets come FIXED from the trunk stage: the router keeps their wiring and routes every
+# other net around it on the global route's guides, which the trunk stage restored.
+read_stage trunk
 set block [ord::get_db_block]
 
-# the guides come from the global route that the database holds
 set_routing_layers -signal $signal_layers -clock M6-M7
 set report_dir $build_dir/route/reports
 file mkdir $report_dir

@@ -88,13 +88,29 @@ if {[llength $faults] > 0} {
 
 # The pass: each trunk pin becomes a stack net from the pin to a terminal on its M5 pad, and each
 # trunk net connects terminals on its M6 pads (and its port, for clk and pclk). The global
-# router routes the changed nets again, incrementally, under the layer ranges of the
-# global-route stage.
+# router routes the changed nets again, incrementally. Only the trunk nets keep their guides
+# for it (the others are in guides.txt and come back after the pass), so that the trunk is
+# routed first and every other net later around it.
+set trunk_names {}
+foreach net $trunk_nets {
+  dict set trunk_names [$net getName] 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $trunk_names [$net getName]]} {
+    $net clearGuides
+  }
+}
 set trunk_layers M6-M7
 set routing_adjustment 0.25
-set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment M2-M7 $routing_adjustment
-global_route -start_incremental
+# Two incremental global routes. First the trunk nets alone, between their M6 pads, with every
+# layer range set to M6-M7. Without constraints the timer finds no clock, so the global router
+# took the trunk nets for signal nets, and with the signal layers open to them it ran 88 of them
+# on M5 (and short ones on M2) in the window's centre column; the trunk pass held to M6 and M7
+# then found no path there (run r24, trial 3). The pins leave the trunk nets here and wait,
+# unconnected, for their stack nets.
+set_routing_layers -signal $trunk_layers -clock $trunk_layers
+global_route -start_incremental -verbose
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set stacks {}
@@ -104,23 +120,53 @@ foreach net $trunk_nets {
   foreach pad $pads($name) {
     lassign $pad iterm x y
     incr serial
-    set stack_net [odb::dbNet_create $block "trunk_stack_$serial"]
     $iterm disconnect
-    $iterm connect $stack_net
-    set stack_term [odb::dbBTerm_create $stack_net "trunk_stack_$serial"]
-    set stack_pin [odb::dbBPin_create $stack_term]
-    odb::dbBox_create $stack_pin $m5 [expr {$x - $pad_m5_half_x}] [expr {$y - $pad_m5_half_y}] \
-      [expr {$x + $pad_m5_half_x}] [expr {$y + $pad_m5_half_y}]
-    $stack_pin setPlacementStatus FIRM
     set pad_term [odb::dbBTerm_create $net "trunk_pad_$serial"]
     set pad_pin [odb::dbBPin_create $pad_term]
     odb::dbBox_create $pad_pin $m6 [expr {$x - $pad_m6_half_x}] [expr {$y - $pad_m6_half_y}] \
       [expr {$x + $pad_m6_half_x}] [expr {$y + $pad_m6_half_y}]
     $pad_pin setPlacementStatus FIRM
-    lappend stacks [list $net $iterm $stack_net $stack_term $pad_term $x $y]
+    lappend stacks [list $net $iterm "" "" $pad_term $x $y $serial]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -verbose
+
+# Then each pin's stack net, from the pin to a terminal on its M5 pad. The global router keeps
+# the layer range of its first start in a session (run r25: its second report shows no resource
+# below M6), so the stack nets get their global routes within M6 and M7 too; the detailed
+# router's stack pass below routes them on the signal layers, inside their pins' windows.
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+global_route -start_incremental -verbose
+set stacked {}
+foreach stack $stacks {
+  lassign $stack net iterm - - pad_term x y serial
+  set stack_net [odb::dbNet_create $block "trunk_stack_$serial"]
+  $iterm connect $stack_net
+  set stack_term [odb::dbBTerm_create $stack_net "trunk_stack_$serial"]
+  set stack_pin [odb::dbBPin_create $stack_term]
+  odb::dbBox_create $stack_pin $m5 [expr {$x - $pad_m5_half_x}] [expr {$y - $pad_m5_half_y}] \
+    [expr {$x + $pad_m5_half_x}] [expr {$y + $pad_m5_half_y}]
+  $stack_pin setPlacementStatus FIRM
+  lappend stacked [list $net $iterm $stack_net $stack_term $pad_term $x $y]
+}
+set stacks $stacked
+global_route -end_incremental -verbose
+
+# every trunk net's guides lie on M6 and M7, else the trunk pass cannot route it there
+set low_nets {}
+foreach net $trunk_nets {
+  foreach guide [$net getGuides] {
+    set layer_name [[$guide getLayer] getName]
+    if {$layer_name ne "M6" && $layer_name ne "M7"} {
+      lappend low_nets "[$net getName] $layer_name"
+      break
+    }
+  }
+}
+puts "trunk: [llength $low_nets] trunk nets with global-route guides below M6"
+if {[llength $low_nets] > 0} {
+  check_failed trunk $low_nets
+}
 
 # The trunk nets' guides of the incremental global route are kept for the second pass.
 proc save_guides {net} {

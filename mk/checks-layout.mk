@@ -1,6 +1,6 @@
 .PHONY: trunk-layers padding reserved-tracks utilization clock-skew
 .PHONY: check-trunk-layers-bad check-padding-bad check-reserved-tracks-bad check-reserved-tracks-abstract-bad
-.PHONY: check-utilization-bad check-clock-skew-bad trunk-landing check-trunk-landing-bad
+.PHONY: check-utilization-bad check-clock-skew-bad trunk-landing check-trunk-landing-bad check-trunk-layers-list-bad
 
 LAYOUT_DB ?= $(BUILD)/final/icb.odb
 LAYOUT_LEF ?= $(BUILD)/final/icb.lef
@@ -63,6 +63,10 @@ clock-skew:
 
 check-trunk-layers-bad:
 	$(call bad_case,trunk_layers,trunk_layers_m4,$(LAYOUT_DB),,trunk_layers)
+
+# the trunk stage's net list without the net from the clk port
+check-trunk-layers-list-bad:
+	$(call bad_case,trunk_layers,trunk_layers_list,$(LAYOUT_DB),TRUNK_LIST=$(CHECK_BAD)/trunk_layers_list.txt,trunk_layers)
 
 check-trunk-landing-bad:
 	$(call bad_case,trunk_landing,trunk_landing_strap,$(LANDING_DB),,trunk_landing)

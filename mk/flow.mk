@@ -14,7 +14,7 @@ CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
 LEAVES_INPUTS = flow/leaves.tcl $(CTS_INPUTS)
 GRT_INPUTS = flow/grt.tcl flow/landing.tcl scripts/trunk_nets.tcl scripts/trunk_pads.tcl scripts/trunk_landing.tcl $(LEAVES_INPUTS)
 TRUNK_INPUTS = flow/trunk.tcl flow/trunk_m67.tcl flow/trunk_procs.tcl scripts/trunk_layers.tcl $(GRT_INPUTS)
-ROUTE_INPUTS = flow/route.tcl $(GRT_INPUTS)
+ROUTE_INPUTS = flow/route.tcl $(TRUNK_INPUTS)
 ECO_INPUTS = flow/eco_hold.tcl flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
 
@@ -88,8 +88,8 @@ $(BUILD)/trunk/icb.odb: $$(call stamp,trunk,$$(TRUNK_INPUTS)) | $(BUILD)/grt/icb
 	@grep -h '^trunk: ' $(@D)/trunk.log $(@D)/trunk_m67.log
 	@$(call layout_check,trunk_layers,$@,,trunk_layers,$(@D)/reports) || { mv $@ $(@D)/icb_failed.odb; exit 1; }
 
-# The trunk stage is on trial (runs r23 and r24) and the route stage does not read it yet.
-$(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/grt/icb.odb
+# The route stage reads the trunk stage's database, with the trunk nets FIXED.
+$(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/trunk/icb.odb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/route.log flow/route.tcl > $(@D)/route.out 2>&1 || { tail -n 20 $(@D)/route.out; exit 1; }
 	@grep -h '^route: written' $(@D)/route.log

@@ -4,6 +4,7 @@ set check trunk_layers
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/route/$design.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/checks"}]
 set report_file $report_dir/$check.rpt
+set trunk_list [expr {[info exists ::env(TRUNK_LIST)] ? $::env(TRUNK_LIST) : "$build_dir/trunk/trunk_nets.txt"}]
 
 set clock_ports {clk pclk}
 set trunk_layers {M6 M7}
@@ -41,6 +42,25 @@ if {[catch {
 
   walk_clock_network $block $clock_ports
   set exceptions $clock_faults
+
+  # the nets that the trunk stage routed on M6 and M7 are exactly the trunk nets
+  if {![file exists $trunk_list]} {
+    error "trunk stage's net list $trunk_list is missing"
+  }
+  set list [open $trunk_list]
+  set routed [lsort -unique [split [string trim [read $list]] "\n"]]
+  close $list
+  set checked [lsort -unique [lmap net $trunk_nets {$net getName}]]
+  foreach name $routed {
+    if {[lsearch -sorted -exact $checked $name] < 0} {
+      lappend exceptions "net $name: routed by the trunk stage but not a trunk net"
+    }
+  }
+  foreach name $checked {
+    if {[lsearch -sorted -exact $routed $name] < 0} {
+      lappend exceptions "net $name: a trunk net that the trunk stage did not route"
+    }
+  }
 
   # shapes of each trunk net
   set trunk_count 0
@@ -142,6 +162,7 @@ puts $report "database $database"
 puts $report "clock nets from $clock_ports: [llength $clock_nets], trunk $trunk_count, leaf [expr {[llength $clock_nets] - $trunk_count}]"
 puts $report "trunk layers $trunk_layers; below them only within [format %.2f $landing_margin] um of a pin of the same net"
 puts $report "trunk shapes $shape_count, pin landings below [lindex $trunk_layers 0] $landing_count"
+puts $report "trunk stage's nets: [llength $routed] in $trunk_list, [llength $checked] trunk nets found here"
 puts $report ""
 puts $report "trunk nets:"
 foreach line $trunk_lines {

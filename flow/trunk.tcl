@@ -61,6 +61,17 @@ foreach net [$block getNets] {
 }
 close $guide_file
 
+# The footprint of each trunk net's guides from the global-route stage: the routing cells that
+# its global route crosses, on any layer.
+foreach net $trunk_nets {
+  set cells [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict set cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  set footprint([$net getName]) [dict keys $cells]
+}
+
 # One pad for each trunk pin (pad_assign in scripts/trunk_pads.tcl), the same pads that the
 # global-route stage found room for.
 set obstacle_count [pad_obstacles $block]
@@ -152,34 +163,49 @@ foreach stack $stacks {
 set stacks $stacked
 global_route -end_incremental -verbose
 
-# every trunk net's guides lie on M6 and M7, else the trunk pass cannot route it there
-set low_nets {}
+# For the trunk pass, each trunk net's guides are the footprint of its guides from the
+# global-route stage, on both M6 and M7, and the routing cells of each pad and its pin. The
+# trunk pass then follows the tree that the global-route stage timed. With its own global route
+# between the pads, the trunk net from clkbuf_1_0_0_clk_regs reached the balance buffer of the
+# ingress port registers last, over 2,926 ohm against 823 in r22 (run r25, FF extraction), so
+# routing moved their clocks late; attempt 1 of run r24 missed hold at FF there. The footprint
+# keeps the global-route stage's layers out: its trunk nets had M5 runs where M7 was short, and
+# they go on M7 here. The incremental routes above serve the stack nets.
+set m7 [$tech findLayer M7]
+set tile 0
 foreach net $trunk_nets {
-  foreach guide [$net getGuides] {
-    set layer_name [[$guide getLayer] getName]
-    if {$layer_name ne "M6" && $layer_name ne "M7"} {
-      lappend low_nets "[$net getName] $layer_name"
-      break
+  foreach cell $footprint([$net getName]) {
+    lassign $cell x0 y0 x1 y1
+    if {$tile == 0 || $x1 - $x0 < $tile} {
+      set tile [expr {$x1 - $x0}]
     }
   }
 }
-puts "trunk: [llength $low_nets] trunk nets with global-route guides below M6"
-if {[llength $low_nets] > 0} {
-  check_failed trunk $low_nets
-}
-
-# The trunk nets' guides of the incremental global route are kept for the second pass.
-proc save_guides {net} {
-  set saved {}
-  foreach guide [$net getGuides] {
-    set via_layer [$guide getViaLayer]
-    lappend saved [list [$guide getLayer] $via_layer [$guide getBox] [$guide isCongested]]
-  }
-  return $saved
+set die [$block getDieArea]
+proc cell_edges {tile limit low high} {
+  set first [expr {($low / $tile) * $tile}]
+  set last [expr {min((($high + $tile - 1) / $tile) * $tile, $limit)}]
+  return [list $first $last]
 }
 foreach net $trunk_nets {
-  set pass_guides([$net getName]) [save_guides $net]
+  set guides {}
+  foreach cell $footprint([$net getName]) {
+    set box [odb::new_Rect {*}$cell]
+    lappend guides [list $m6 $m7 $box 0] [list $m7 $m6 $box 0]
+  }
+  set pass_guides([$net getName]) $guides
 }
+foreach stack $stacks {
+  lassign $stack net iterm stack_net stack_term pad_term x y
+  set pin [$iterm getBBox]
+  lassign [cell_edges $tile [$die xMax] [expr {min($x - $pad_m6_half_x, [$pin xMin])}] \
+    [expr {max($x + $pad_m6_half_x, [$pin xMax])}]] x0 x1
+  lassign [cell_edges $tile [$die yMax] [expr {min($y - $pad_m6_half_y, [$pin yMin])}] \
+    [expr {max($y + $pad_m6_half_y, [$pin yMax])}]] y0 y1
+  set box [odb::new_Rect $x0 $y0 $x1 $y1]
+  lappend pass_guides([$net getName]) [list $m6 $m7 $box 0] [list $m7 $m6 $box 0]
+}
+puts "trunk: trunk pass guides from the global-route stage's footprint, routing cells of $tile dbu, and [llength $stacks] pad cells"
 set stack_names {}
 foreach stack $stacks {
   dict set stack_names [[lindex $stack 2] getName] 1

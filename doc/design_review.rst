@@ -196,7 +196,9 @@ has its failing case and the fix that the plan took.
      - serious
      - The trunk stage selects its nets by the rule of ``trunk_layers``, with the same walk of the clock network, and
        writes their names. On r22's global route no trunk net had a register clock pin (0 of 466).
-     - the trunk stage's list of nets, to be compared by ``trunk_layers`` once the route stage reads the trunk stage
+     - ``trunk_layers`` compares the trunk stage's list with the trunk nets that it finds (466 and 466 on run r25's
+       trunk stage), and ``make check-trunk-layers-list-bad`` fails on a list without the net from ``clk``
+       (runs/r25-trunk-guides.rst)
    * - T-2
      - A via stack drawn straight up from an M1 pin puts its M5 part on the nearest M5 track, one in four of which
        is reserved, and script-drawn M7 wire meets reserved tracks and strap pairs.
@@ -205,8 +207,8 @@ has its failing case and the fix that the plan took.
        not reserved, 72 nm from every strap and 24 nm from every track obstruction (Clocking in the
        specification). The router draws every stack below the pad and every M6 and M7 wire, with the reserved
        tracks blocked as in every route.
-     - ``reserved_tracks`` and the router's violations on every trial, runs/r23-trunk-stage.rst and
-       runs/r24-trunk-pads.rst
+     - ``reserved_tracks`` and the router's violations on every trial, runs/r23-trunk-stage.rst,
+       runs/r24-trunk-pads.rst and runs/r25-trunk-guides.rst (trunk pass on M6 and M7 with no violation)
    * - T-3
      - Without M6 straps nothing joins the vertical M5 and M7 straps and the register files' grid to M8 and M9; a gap
        over tree cells cannot be drawn at the grid stage, before the tree; the headroom is the block's released share

@@ -783,22 +783,26 @@ padding set. Every tree cell is then FIRM, so that hold repair and legalization 
 back. The own script ``trunk_landing`` counts the trunk pins without a free site or without a pad on that stage's
 output, and fails the stage on any.
 
-The trunk is to be routed in a stage of its own between global and detailed routing (``make trunk``). The stage is
-on trial (runs r23 and r24) and the route stage does not read it yet, so the trunk is still routed with the other
-nets. The stage selects the trunk nets by the rule of ``trunk_layers``, with the same walk of the
-clock network, writes their names, and assigns the pads. For the pass, each trunk pin is taken off its net onto a
-stack net of its own that ends in a terminal on the pin's M5 pad, and each trunk net gets a terminal on each of its
-M6 pads; the global router routes those nets again, incrementally, and the detailed router routes them alone. A
-stack thus runs from its pin to a pad inside the pin's own window, and the trunk net runs between pads, on M6 and
-M7 since its guides lie there. Each trunk net's wiring then becomes one FIXED wire of its own: the pass's M6 and M7
-wiring, each pad's VIA56 with its M5 and M6 pieces, and each pin's stack; the pins go back to their trunk net, the
-pass's nets and terminals are removed, and every net's guides are restored as the global route left them. The
-detailed router keeps FIXED wiring, so that in the route stage it would route every other net around the trunk.
-The stacks and the trunk nets are routed in two passes, the second in a session of its own, since the router takes
-its layer range once a session; the stage fails on any router violation of either pass and on any exception of
-``trunk_layers`` on its output. The tree's double spacing, the tree builder's rule on the root net of each
-branch, is kept on M6 and M7; on M2 to M5 the stage sets it to the layers' own width and spacing, since a trunk
-net has only its stacks there, each within 0.2 um of its pin, and double spacing would leave no pad beside a strap.
+The trunk is routed in a stage of its own between global and detailed routing (``make trunk``), and the route
+stage reads its output. The stage selects the trunk nets by the rule of ``trunk_layers``, with the same walk of the
+clock network, writes their names, and assigns the pads; ``trunk_layers`` compares that list with the trunk nets
+that it finds. For the pass, each trunk pin is taken off its net onto a stack net of its own that ends in a terminal
+on the pin's M5 pad, and each trunk net gets a terminal on each of its M6 pads. The global router routes these nets
+again, incrementally, the trunk nets first with every layer range set to M6-M7 and then the stack nets, and the
+detailed router routes the stacks alone on the signal layers, each from its pin to its pad inside the pin's window.
+For the trunk pass, in a session of its own with the layer range M6-M7 (the router takes its layer range once a
+session), each trunk net's guides are the routing cells that its guides from the global-route stage cross, on both
+M6 and M7, and the cells of each pad and its pin. The trunk then follows the tree that the global-route stage timed
+and repaired: with a global route of its own between the pads, the trunk joined the loads of one net in another
+order and moved the ingress port registers' clock late (runs r24 and r25), and the global-route stage's own guides
+run partly on M5 where M7 is short, which the footprint on both layers moves to M7. Each trunk net's wiring then
+becomes one FIXED wire of its own: the pass's M6 and M7 wiring, each pad's VIA56 with its M5 and M6 pieces, and each
+pin's stack; the pins go back to their trunk net, the pass's nets and terminals are removed, and every net's guides
+are restored as the global route left them. The detailed router keeps FIXED wiring, so the route stage routes every
+other net around the trunk. The stage fails on any router violation of either pass and on any exception of
+``trunk_layers`` on its output. The tree's double spacing, the tree builder's rule on the root net of each branch,
+is kept on M6 and M7; on M2 to M5 the stage sets it to the layers' own width and spacing, since a trunk net has only
+its stacks there, each within 0.2 um of its pin, and double spacing would leave no pad beside a strap.
 
 The tree is built in the flow's clock-tree stage as follows:
 

@@ -225,7 +225,9 @@ has its failing case and the fix that the plan took.
        own session, and the ECO's check writes the routed figures. The margin is to be the worst difference, read on
        a whole route with the new trunk, plus a stated allowance.
      - ``scripts/hold_correlation.py`` on whole-design attempt 1 (runs/r24-trunk-pads.rst): up to 27.6 ps lost to
-       routing, and the ingress port registers over 53 ps; open until the trunk method is chosen and the margin set
+       routing, and the ingress port registers over 53 ps; on run r26, the chosen trunk method from a clean checkout:
+       18.64 ps at worst, 0.63 ps median over 1,960 endpoints, the ECO's swaps included (runs/r26-clean-signoff.rst);
+       open until the margin is set from it and the global route run again
    * - T-5
      - Moved tree cells that stay PLACED can be pushed back under a strap pair by the global-route stage's hold
        repair and legalization, and a session without the padding set can put a buffer into a flop's padded site.

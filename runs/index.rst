@@ -259,6 +259,28 @@ something follows the table.
      - not read
      - not counted
 
+   * - r25
+     - fce6ca3, r24's global route, flow of e0c0afb and ef78126
+     - the trunk stage alone: the trunk nets' global route at M6-M7, then the global-route stage's footprint as guides
+     - not read
+     - not read
+     - not read
+     - not read
+     - stacks 0, trunk pass 0; trunk_layers 0 exceptions on the stage's output
+     - not read
+     - not counted
+   * - r26
+     - fce6ca3, clean checkout of ef78126
+     - make signoff with the route stage reading the trunk stage; SIGNOFF FAIL (hold at FF, three M5 end-of-line
+       markers); trunk_layers and every other own script that finished pass
+     - +25.4
+     - 0
+     - -2.41 (FF)
+     - 0
+     - 0 from the router; 3 from sign-off's routing check; none from the kit's deck
+     - 21,947 die
+     - 50,713
+
 Records
 -------
 
@@ -286,5 +308,7 @@ Records
    r22-clean-signoff
    r23-trunk-stage
    r24-trunk-pads
+   r25-trunk-guides
+   r26-clean-signoff
    release-1.0
    rtl-freeze

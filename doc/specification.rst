@@ -1160,8 +1160,8 @@ missing input or a line it cannot read, and has a bad input under tests/cases th
      - input
    * - ``trunk_layers``
      - every shape of a trunk net below M6 lies within 0.2 um of one of the net's own pins, the landing of a via
-       stack, and none lies above M7
-     - routed database
+       stack, and none lies above M7; the trunk stage's list of nets equals the trunk nets found
+     - routed database and the trunk stage's list
    * - ``trunk_landing``
      - every trunk pin's 0.2 um window holds a free pad site (Clocking) and the pad assignment gives every trunk pin
        a pad

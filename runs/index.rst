@@ -272,7 +272,7 @@ something follows the table.
    * - r26
      - fce6ca3, clean checkout of ef78126
      - make signoff with the route stage reading the trunk stage; SIGNOFF FAIL (hold at FF, three M5 end-of-line
-       markers); trunk_layers and every other own script that finished pass
+       markers); trunk_layers and every other own script pass
      - +25.4
      - 0
      - -2.41 (FF)

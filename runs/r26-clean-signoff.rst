@@ -25,8 +25,9 @@ Verdict
    xprop: PASS
    vt_mix: PASS
    scan_shift: PASS
+   idle_power: PASS      idle/load SS 6.86%, TT 6.02%, FF 6.00% (limit 15%)
 
-``idle_power`` was still running when this record was written and its verdict is not part of it. ``--record``,
+``make signoff`` then ended with exit status 2 for the sign-off failure. ``--record``,
 ``--release`` and ``make handoff`` were not run, since sign-off did not pass.
 
 The trunk rule is met for the first time: ``trunk_layers`` finds no shape of the 466 trunk nets below M6 outside a

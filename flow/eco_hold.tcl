@@ -43,7 +43,10 @@ set pins 0
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
   incr pins
   set slack [get_property $pin slack_min]
-  if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} {
+  # a flop swapped from RVT to SLVT reached its output over 12 ps sooner at FF (run r26: a path
+  # at 10 ps or more before the swaps ended at -2.41 ps), so flops are guarded at twice the margin
+  set margin [expr {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] ? 2 * $hold_margin : $hold_margin}]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $margin} {
     continue
   }
   set name [get_full_name [get_cells -of_objects $pin]]

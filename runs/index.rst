@@ -280,6 +280,16 @@ something follows the table.
      - 0 from the router; 3 from sign-off's routing check; none from the kit's deck
      - 21,947 die
      - 50,713
+   * - r27
+     - fce6ca3, flow of r26 with the route obstructions and the ECO's flop guard, on r26's build from the route on
+     - make signoff; SIGNOFF PASS; trunk_layers and every own script that finished pass
+     - +21.6
+     - 0
+     - +0.70 (FF)
+     - 0
+     - 0 from the router; none from sign-off's routing check or the kit's deck
+     - 21,947 die
+     - 50,713
 
 Records
 -------
@@ -310,5 +320,6 @@ Records
    r24-trunk-pads
    r25-trunk-guides
    r26-clean-signoff
+   r27-eco-fixes
    release-1.0
    rtl-freeze

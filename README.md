@@ -9,17 +9,21 @@ and an APB port on its own 100 MHz clock. The specification is in doc/.
 <img src="runs/r26-routed.png" width="200" alt="routed ICB, run r26: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
 
 Release 1.0 (tag v1.0, run r22) is signed off with one target of the requirements unmet: 2,365 trunk segments below
-M6. Main is working toward release 1.1, which routes the clock trunk on M6 and M7 only, and is **not signed off**:
-run r26, one `make signoff` from a clean checkout of ef78126 on 8 threads, meets the trunk rule for the first time
-(`trunk_layers` passes with no exception) and passes every own script, but sign-off fails on hold at
-FF (-2.41 ps on one endpoint) and on three M5 end-of-line markers of its routing check (runs/r26-clean-signoff.rst).
-Both stand in signoff/pending with their causes; their fixes run as r27 and are not on main. RTL freeze is declared.
-Release 1.0's hand-off package is that of `make handoff RUN=r22` (runs/release-1.0.rst).
+M6. Main is working toward release 1.1, which routes the clock trunk on M6 and M7 only. Run r26, one `make signoff`
+from a clean checkout of ef78126 on 8 threads, met the trunk rule for the first time (`trunk_layers` passes with no
+exception) and passed every own script, but failed sign-off on hold at FF (-2.41 ps on one endpoint) and on three M5
+end-of-line markers of its routing check (runs/r26-clean-signoff.rst). Run r27 ran the two fixes now on main (route
+obstructions over the trunk's M5 end-of-line keep-out; flops guarded at twice the hold margin in the ECO) on a copy of
+r26's build from the route stage on, and gave **SIGNOFF PASS** with `trunk_layers` passing (runs/r27-eco-fixes.rst).
+r27 is not a clean checkout, so release 1.1 is not yet made. RTL freeze is declared. Release 1.0's hand-off package
+is that of `make handoff RUN=r22` (runs/release-1.0.rst).
 
 ## Targets and results
 
 Figures come from run r26 (runs/r26-clean-signoff.rst): `make signoff` from a clean checkout of ef78126 on 8 threads.
-The RTL is that of fce6ca3, frozen. Commits after ef78126 change only records, documents and signoff/pending. Release
+The RTL is that of fce6ca3, frozen. Commits after ef78126 change records, documents and signoff/pending, and the
+route stage and the ECO's hold guard, which run r27 ran on r26's build from the route stage on: there hold is met
+(+0.70 ps at FF, +13.9 at TT, +27.8 at SS), setup +21.6 ps, and the routing check passes (runs/r27-eco-fixes.rst). Release
 1.0's figures (r22) are in runs/r22-clean-signoff.rst.
 
 | target | specification | measured | source |
@@ -73,14 +77,10 @@ at TT is met since the leaf stage (50.0 ps in r26). Slew at SS is repaired at gl
 the routed-to-estimate ratio of r19, and has been met in r19 to r22 and r26. Synthesis gives the same netlist in every
 run.
 
-Open (listed with its figure and cause in signoff/pending):
+Open:
 
-- hold at FF, -2.41 ps on `u_arbiter.copy[531]_reg` to `u_window.g_entry[19].u_entry.scope[76]_reg/D` in r26: the
-  ECO's threshold swap took the launching flop to SLVT, and the ECO's hold guard covers only cells with an output
-  under the 10 ps margin. The fix (flops guarded at twice the margin) runs as r27 and is not on main;
-- three M5 end-of-line keep-out markers of sign-off's routing check in r26, between a signal net and the M5 piece of
-  a trunk pad: the router keeps other nets off the FIXED trunk by the spacing rules but not out of the keep-out in
-  front of its M5 ends. The fix (obstructions over that keep-out during the route) runs as r27 and is not on main;
+- r26's two sign-off misses are fixed on main and passed in r27, which is not a clean checkout; a clean
+  `make signoff` of main is the next run;
 - release 1.1 itself: `--record`, `--release`, `make handoff`, the integration notes (still r22's figures), DRC over
   all 247 windows by seeds, and the tag v1.1 wait for a clean run that passes sign-off. For the DRC, the windows
   that seeds 1 to 38 draw were read, approximately, from the clipped layouts of short runs on r22's build: about 205
@@ -90,6 +90,8 @@ Open (listed with its figure and cause in signoff/pending):
 
 Known weaknesses:
 
+- in r27 hold at FF is met by only 0.70 ps, on the egress scan link `egr_valid` to `egr_flit[41]/SI`, which the ECO
+  read at +0.70 ps before and after its swaps (runs/r27-eco-fixes.rst);
 - the global-route stage's hold repair puts `HB4xp67` hold cells at the outputs of arbiter copy registers, ahead of
   their functional loads, and that stage ends at -75.5 ps of setup at SS in r26 (-53.6 ps in r24); the ECO's
   threshold swaps recovered it on the routed design (+25.4 ps at sign-off), with the hold cost above;

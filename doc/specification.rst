@@ -799,7 +799,9 @@ run partly on M5 where M7 is short, which the footprint on both layers moves to 
 becomes one FIXED wire of its own: the pass's M6 and M7 wiring, each pad's VIA56 with its M5 and M6 pieces, and each
 pin's stack; the pins go back to their trunk net, the pass's nets and terminals are removed, and every net's guides
 are restored as the global route left them. The detailed router keeps FIXED wiring, so the route stage routes every
-other net around the trunk. The stage fails on any router violation of either pass and on any exception of
+other net around the trunk; it holds them off the trunk's shapes by the spacing rules but not out of the end-of-line
+keep-out in front of their M5 ends (run r26), so for the route each end of a trunk net's vertical M5 shape gets an
+obstruction over the kit's M5 keep-out (48 nm forward, 24.25 nm to each side), removed after. The stage fails on any router violation of either pass and on any exception of
 ``trunk_layers`` on its output. The tree's double spacing, the tree builder's rule on the root net of each branch,
 is kept on M6 and M7; on M2 to M5 the stage sets it to the layers' own width and spacing, since a trunk net has only
 its stacks there, each within 0.2 um of its pin, and double spacing would leave no pad beside a strap.

@@ -34,8 +34,16 @@ Verdict
    trunk_layers: PASS      23,010 trunk shapes, 13,750 pin landings, 0 exceptions
    padding, reserved_tracks, utilization, clock_skew (SS and FF), xprop, vt_mix: PASS
 
-``scan_shift`` and ``idle_power`` were still running when this record was written; their verdicts are not part of
-it. ``--record``, ``--release`` and ``make handoff`` were not run.
+``scan_shift`` and ``idle_power`` were still running when this record was first written; both then passed in the
+same run::
+
+   scan_shift: PASS
+   idle/load SS: 6.85% (limit 15%)
+   idle/load TT: 6.01% (limit 15%)
+   idle/load FF: 6.00% (limit 15%)
+   idle_power: PASS
+
+``--record``, ``--release`` and ``make handoff`` were not run.
 
 .. list-table::
    :header-rows: 1

@@ -227,7 +227,10 @@ has its failing case and the fix that the plan took.
      - ``scripts/hold_correlation.py`` on whole-design attempt 1 (runs/r24-trunk-pads.rst): up to 27.6 ps lost to
        routing, and the ingress port registers over 53 ps; on run r26, the chosen trunk method from a clean checkout:
        18.64 ps at worst, 0.63 ps median over 1,960 endpoints, the ECO's swaps included (runs/r26-clean-signoff.rst);
-       open until the margin is set from it and the global route run again
+       on run r27, with the ECO's flop guard, 13.74 ps at worst, 0.67 ps median. A margin of 20 ps (r27's worst plus
+       6.26 ps) on the global-route stage left 20 FF hold misses on window entries' scan enables, up to -14.27 ps,
+       which 10 ps does not, and cost 20.5 ps of setup there (runs/r29-hold-margin-trial.rst), so it was not taken.
+       Open: a margin by endpoint class, or a hold repair on the routed extraction, has not been run
    * - T-5
      - Moved tree cells that stay PLACED can be pushed back under a strap pair by the global-route stage's hold
        repair and legalization, and a session without the padding set can put a buffer into a flop's padded site.

@@ -282,7 +282,7 @@ something follows the table.
      - 50,713
    * - r27
      - fce6ca3, flow of r26 with the route obstructions and the ECO's flop guard, on r26's build from the route on
-     - make signoff; SIGNOFF PASS; trunk_layers and every own script that finished pass
+     - make signoff; SIGNOFF PASS; trunk_layers and every own script pass
      - +21.6
      - 0
      - +0.70 (FF)
@@ -290,6 +290,16 @@ something follows the table.
      - 0 from the router; none from sign-off's routing check or the kit's deck
      - 21,947 die
      - 50,713
+   * - r29
+     - fce6ca3, global-route stage of main on r26's leaf stage, 6 threads, hold margin 10 ps and 20 ps
+     - global route with repair; 20 ps not taken (FF hold misses on scan enables, setup 20.5 ps worse)
+     - -93.8 / -114.3
+     - -3.80 / -4.88
+     - +10.06 / -14.27 (FF, ``scan_en`` free)
+     - 0
+     - not run
+     - not measured
+     - not counted
 
 Records
 -------
@@ -321,5 +331,6 @@ Records
    r25-trunk-guides
    r26-clean-signoff
    r27-eco-fixes
+   r29-hold-margin-trial
    release-1.0
    rtl-freeze

@@ -300,6 +300,16 @@ something follows the table.
      - not run
      - not measured
      - not counted
+   * - r30
+     - fce6ca3, r27's build read by a probe, no stage run
+     - slew at SS of the ``rsp3_data`` port buffers' inputs, global route against routed: bus coupling on M4
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not measured
+     - not counted
 
 Records
 -------
@@ -332,5 +342,6 @@ Records
    r26-clean-signoff
    r27-eco-fixes
    r29-hold-margin-trial
+   r30-rsp3-slew
    release-1.0
    rtl-freeze

@@ -742,6 +742,11 @@ straps that carry the block's supply pins. Reserved tracks lie 4 x 48 = 192 nm a
 a 24 nm or 32 nm chip wire on a reserved track and 40 nm spacing, a strap between two of them can be at most 88 nm wide
 on M5 and 144 nm on M7, which is about one track. Most of the grid's vertical supply width is therefore on M9.
 
+A 24 nm M5 strap that ends at its last M5-M6 via gives the via no enclosure at that end, and the kit wants 11 nm on two
+opposite sides. The grid stage lengthens every such end by 22 nm when no other strap on the track comes within the
+kit's M5 end-of-line keep-out of 48 nm, so two facing ends across an M6 strap pair, 96 nm apart, are both lengthened
+and keep 52 nm (the deck's tip-to-tip spacing is 40 nm). The stage fails on an end that it cannot lengthen.
+
 Static IR drop is judged at SS, where the macros' fixed power draws the most current. The limit is 2.5% of 0.63 V, about
 15.8 mV, on each rail. The macros draw 8 x 1.5 + 12 x 1.0 = 24 mW, about 38 mA at 0.63 V, and the cells add about 8 mW at
 full load (estimate). The share of the drop between this block and the chip is given in *ICB integration notes*,

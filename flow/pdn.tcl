@@ -111,10 +111,12 @@ foreach net_name {VDD VSS} {
   dict set all_vias $net_name $vias
 }
 
-# an end is lengthened only where no other strap on its track comes within 60 nm
+# An end is lengthened only where no other strap on its track comes within the kit's M5 end-of-line
+# keep-out, 48 nm (the deck's tip-to-tip spacing is 40 nm). Two facing ends 96 nm apart, across an M6
+# strap pair, are both lengthened and keep 52 nm; 60 nm here left one of them bare (V5.M5.EN.1, run r28).
 proc clear_of_others {own x0 y0 x1 y1} {
   global all_straps
-  set margin [expr {round(0.060 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set margin [expr {round(0.048 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   foreach net_name {VDD VSS} {
     foreach strap [dict get $all_straps $net_name] {
       if {$strap eq $own} {
@@ -162,5 +164,9 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pdn: $lengthened M5 strap ends lengthened past their last via, $kept left for a strap within 60 nm"
+puts "pdn: $lengthened M5 strap ends lengthened past their last via, $kept left for a strap within 48 nm"
+if {$kept > 0} {
+  puts "pdn: FAIL $kept M5-M6 vias without the kit's enclosure at a strap end"
+  exit 1
+}
 write_stage pdn

@@ -290,6 +290,17 @@ something follows the table.
      - 0 from the router; none from sign-off's routing check or the kit's deck
      - 21,947 die
      - 50,713
+   * - r28
+     - fce6ca3, clean checkout of ecfa6bc
+     - make signoff; SIGNOFF PASS; trunk_layers and every own script pass; ``--record`` passes; DRC seed 25 finds one
+       V5.M5.EN.1 at a supply strap end, so the build is not released
+     - +21.6
+     - 0
+     - +0.70 (FF)
+     - 0
+     - 0 from the router and sign-off's routing check; none in the deck's default windows, 1 in seed 25's
+     - 21,947 die
+     - 50,713
    * - r29
      - fce6ca3, global-route stage of main on r26's leaf stage, 6 threads, hold margin 10 ps and 20 ps
      - global route with repair; 20 ps not taken (FF hold misses on scan enables, setup 20.5 ps worse)
@@ -308,6 +319,17 @@ something follows the table.
      - not read
      - not read
      - not run
+     - not measured
+     - not counted
+   * - r31
+     - grid stage with the strap-end margin at 48 nm on r28's floorplan; the added M5 piece on a copy of r28's final
+       database
+     - grid stage and DRC seed 25 only
+     - not read
+     - not read
+     - not read
+     - not read
+     - none in seed 25's windows
      - not measured
      - not counted
 
@@ -341,7 +363,9 @@ Records
    r25-trunk-guides
    r26-clean-signoff
    r27-eco-fixes
+   r28-clean-signoff
    r29-hold-margin-trial
    r30-rsp3-slew
+   r31-strap-end
    release-1.0
    rtl-freeze

@@ -215,7 +215,10 @@ has its failing case and the fix that the plan took.
        of the drop (4.68 mV on VDD, 4.50 mV on VSS), not 2.5% less the block's own.
      - serious
      - The grid does not change. The tree cells move instead (T-5), so the IR drop and its share stand as released.
-     - sign-off IR at SS of the next clean run
+       The grid stage's strap-end fix of run r31 adds one 22 nm piece of M5 and no strap.
+     - sign-off IR at SS of run r28 (``make ir-budget``): 3.62 mV on ``VDD`` and 4.53 mV on ``VSS``, against 4.68 and
+       4.50 mV at release 1.0. The ``VSS`` drop is 0.03 mV over the share released to the block, a change to the
+       hand-off that release 1.1's record and integration notes must name
    * - T-4
      - r22's worst chain link read +10.7 ps at global route and +1.8 ps routed, because its two clocks moved by
        different amounts. The error adds, so a ratio of slacks near zero predicts nothing, and a correlation read on

@@ -21,9 +21,19 @@ Verdict
    padding: PASS
    reserved_tracks: PASS
    utilization: PASS
+   clock_skew: PASS      (SS, then FF)
+   xprop: PASS
+   vt_mix: PASS          RVT 98.55%, LVT 1.13%, SLVT 0.33%
+   scan_shift: PASS
+   idle_power: PASS      idle/load SS 6.85%, TT 6.01%, FF 6.00% (limit 15%)
 
-The remaining own scripts and the ``--record`` and ``--release`` runs on this build are given in the release record
-(runs/release-1.1.rst).
+``make signoff`` ended with exit status 0. On the same build, in its checkout, one after the other::
+
+   signoff run signoff/icb.toml --record:    SIGNOFF PASS icb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff run signoff/icb.toml --release:   SIGNOFF PASS icb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+runs/signoff.csv holds the ``--record`` run's figures. The DRC seeds on this build then found a marker of the layout
+(below), so the build is not released.
 
 ``trunk_layers`` reads the final database, finds 1,063 clock nets from ``clk`` and ``pclk`` (466 trunk, 597 leaf), and
 its 466 trunk nets are exactly the trunk stage's list. This is the first clean checkout that meets the trunk rule and
@@ -107,3 +117,27 @@ repeated. Routed picture: r28-routed.png; trunk by layer (M6 blue, M7 red, stack
 
 .. image:: r28-trunk.png
    :width: 300
+
+DRC seeds on this build
+-----------------------
+
+``signoff run signoff/icb.toml --only drc --seed N``, each with its own ``--out``, on r28's build. Each seed draws 50
+of the die's 247 windows of 10 um. The machine stopped before seeds 32, 24, 37, 4 and 26 finished; their verdicts are
+unknown and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seeds
+     - verdict
+   * - 8, 31, 17, 14, 28, 13, 23, 35, 7, 33, 34, 5, 15
+     - PASS
+   * - 25, 18, 36, 20, 11
+     - FAIL: one marker, V5.M5.EN.1 at (99.12, 126.87) um, an M5-M6 supply via on ``VSS`` at the end of an M5 strap
+       without the kit's enclosure
+
+The marker is a fault of the grid stage, left since release 1.0: its 60 nm end-of-line margin kept one strap end
+short (the stage's log had said "1 left"). The fix and its check are in r31-strap-end.rst. The window coverage is an
+estimate: window centres were mapped to the die by a script outside the repository, and the default windows and the
+finished seeds drew about 212 of the 247; the 35 others lie over register files, in the ingress and egress macro
+columns and the trackers' rows.

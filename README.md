@@ -6,46 +6,44 @@ four egress channels. Syncs close an epoch, leave after every older operation, a
 clusters have acknowledged them. The block is one hardened level, `icb`, in ASAP7 at 850 MHz, with 20 register files
 and an APB port on its own 100 MHz clock. The specification is in doc/.
 
-<img src="runs/r26-routed.png" width="200" alt="routed ICB, run r26: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
+<img src="runs/r28-routed.png" width="200" alt="routed ICB, run r28: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
 
 Release 1.0 (tag v1.0, run r22) is signed off with one target of the requirements unmet: 2,365 trunk segments below
-M6. Main is working toward release 1.1, which routes the clock trunk on M6 and M7 only. Run r26, one `make signoff`
-from a clean checkout of ef78126 on 8 threads, met the trunk rule for the first time (`trunk_layers` passes with no
-exception) and passed every own script, but failed sign-off on hold at FF (-2.41 ps on one endpoint) and on three M5
-end-of-line markers of its routing check (runs/r26-clean-signoff.rst). Run r27 ran the two fixes now on main (route
-obstructions over the trunk's M5 end-of-line keep-out; flops guarded at twice the hold margin in the ECO) on a copy of
-r26's build from the route stage on, and gave **SIGNOFF PASS** with `trunk_layers` passing (runs/r27-eco-fixes.rst).
-r27 is not a clean checkout, so release 1.1 is not yet made. RTL freeze is declared. Release 1.0's hand-off package
-is that of `make handoff RUN=r22` (runs/release-1.0.rst).
+M6. Main is working toward release 1.1, which routes the clock trunk on M6 and M7 only. Run r28, one `make signoff`
+from a clean checkout of ecfa6bc on 8 threads, gave **SIGNOFF PASS** at `icb` with `trunk_layers` passing (no
+exception on the 466 trunk nets) and every own script passing (runs/r28-clean-signoff.rst). The DRC seeds run on its
+build for the release then found one marker outside the deck's default windows: an M5-M6 supply via at the end of an
+M5 strap without the kit's enclosure (V5.M5.EN.1, at 99.12, 126.87 um), which the grid stage had left since release
+1.0. The grid stage is fixed on main (run r31), so release 1.1 waits for one more clean `make signoff` with that fix.
+RTL freeze is declared. Release 1.0's hand-off package is that of `make handoff RUN=r22` (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures come from run r26 (runs/r26-clean-signoff.rst): `make signoff` from a clean checkout of ef78126 on 8 threads.
-The RTL is that of fce6ca3, frozen. Commits after ef78126 change records, documents and signoff/pending, and the
-route stage and the ECO's hold guard, which run r27 ran on r26's build from the route stage on: there hold is met
-(+0.70 ps at FF, +13.9 at TT, +27.8 at SS), setup +21.6 ps, and the routing check passes (runs/r27-eco-fixes.rst). Release
-1.0's figures (r22) are in runs/r22-clean-signoff.rst.
+Figures come from run r28 (runs/r28-clean-signoff.rst): `make signoff` from a clean checkout of ecfa6bc on 8 threads.
+The RTL is that of fce6ca3, frozen. Commits after ecfa6bc change records and documents, and the grid stage's rule for
+M5 strap ends, which adds one 22 nm piece of M5 to the grid (run r31). Release 1.0's figures (r22) are in
+runs/r22-clean-signoff.rst.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at least 1.0 accepted a cycle | 1.0 | sign-off bench, test=workload |
 | sync latency behind an empty window | at most 12 cycles | 11 | sign-off bench, test=latency |
-| core clock, setup at SS with 5% OCV | 1.176 ns | met, +25.4 ps | r26, sign-off slack |
-| hold at SS, TT and FF | 8 ps uncertainty | **not met**: -2.41 ps at FF on one endpoint; +4.2 ps at TT, +18.2 ps at SS | r26, sign-off slack |
-| port registers | within 5% of the period of the mean | met, 26.8 ps from the mean | r26, sign-off clocks |
-| clock slew at TT | at most 60 ps | met, 50.0 ps at worst | r26, sign-off clocks |
-| register clock spread | within 5% of the period of the mean, SS and FF | met, SS 86.0 ps and FF 62.1 ps of spread, no pin over | r26, clock_skew |
-| slew, capacitance, fanout | Liberty's limits | met | r26, sign-off electrical |
-| SLVT share | at most 28% of cells | 0.36% (LVT 1.12%) | r26, vt_mix |
-| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r26, utilization |
-| cells | about 47,000 (estimate) | 50,713 placed | r26, sign-off size |
-| static IR drop | 2.5% a rail at SS | 0.72% (4.55 mV) at 39.7 mW (estimate: typical-only macro views) | r26, sign-off ir |
-| idle power | at most 15% of full load | SS 6.86%, TT 6.02%, FF 6.00% | r26, idle_power |
-| trunk layers | no exceptions | met: no exception on 466 trunk nets ([picture](runs/r26-trunk.png)) | r26, trunk_layers |
-| padding | no exceptions | none | r26, padding |
-| reserved tracks | no exceptions | none, in the routed design and in the abstract | r26, reserved_tracks |
-| routing | no violation | **not met**: 3 M5 end-of-line markers beside one trunk pad | r26, sign-off routing |
-| DRC | no class beyond a stock block's | none, in the deck's 50 sampled windows of 247 | r26, sign-off drc |
+| core clock, setup at SS with 5% OCV | 1.176 ns | met, +21.6 ps | r28, sign-off slack |
+| hold at SS, TT and FF | 8 ps uncertainty | met, +0.70 ps at FF, +13.9 ps at TT, +27.8 ps at SS | r28, sign-off slack |
+| port registers | within 5% of the period of the mean | met, 27.7 ps from the mean | r28, sign-off clocks |
+| clock slew at TT | at most 60 ps | met, 49.0 ps at worst | r28, sign-off clocks |
+| register clock spread | within 5% of the period of the mean, SS and FF | met, SS 85.8 ps and FF 62.0 ps of spread, no pin over | r28, clock_skew |
+| slew, capacitance, fanout | Liberty's limits | met | r28, sign-off electrical |
+| SLVT share | at most 28% of cells | 0.33% (LVT 1.13%) | r28, vt_mix |
+| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r28, utilization |
+| cells | about 47,000 (estimate) | 50,713 placed | r28, sign-off size |
+| static IR drop | 2.5% a rail at SS | 0.72% (4.53 mV) at 39.7 mW (estimate: typical-only macro views) | r28, sign-off ir |
+| idle power | at most 15% of full load | SS 6.85%, TT 6.01%, FF 6.00% | r28, idle_power |
+| trunk layers | no exceptions | met: no exception on 466 trunk nets ([picture](runs/r28-trunk.png)) | r28, trunk_layers |
+| padding | no exceptions | none | r28, padding |
+| reserved tracks | no exceptions | none, in the routed design and in the abstract | r28, reserved_tracks |
+| routing | no violation | none | r28, sign-off routing |
+| DRC | no class beyond a stock block's | **not met**: none in the deck's 50 default windows, but 1 V5.M5.EN.1 in the windows of seed 25 (fixed on main, run r31) | r28, sign-off drc and seeds |
 
 ## RTL freeze
 
@@ -61,62 +59,63 @@ unit with all 20 register files, at a window depth of 28; the testbench (eleven 
 passing on the RTL and on both netlists, with 100% of lines and branches, and a second bench that checks the clock
 gates themselves; mutants: 30 of 30 caught (one more proved equivalent) and 20 of 20 in control logic, and 28 of 30 by
 the design's own bench alone, the figure that binds at a release, where survivors 15 and 21 (clock gates held open)
-remain (the CI run of cf5136d); the Murphi models under `make model`; constraints for `func` and `shift`; the whole flow from synthesis
-to GDS under `make signoff`, with chain stitching (17 chains, stitched again in the order of the built tree), the
-clock tree with leaf buffers placed inside their sinks' box, split leaves and leaf balancing, a leaf stage that splits
-the leaves whose clock slew the global route reads too high, global and detailed routing with no violation, a
-threshold-swap ECO on the routed database, and the hand-off views (GDS, an abstract with the reserved tracks open,
-netlist, SPEF, timing models of both modes at SS, TT and FF, and the SDC of each mode and corner, read back against the
-project's constraints). Sign-off: SIGNOFF PASS at `icb` from a clean checkout for release 1.0 (r22), with `--record`
-and `--release`. The trunk stage (since ef78126 read by the route stage) routes every trunk pin's via stack to a pad
-in its landing window and the trunk nets between their pads on M6 and M7 alone, along the global-route stage's tree,
-and stores them FIXED; `trunk_layers` passes on its output and on r26's final database, with the trunk stage's list
-of nets equal to the nets it checks (466). Own scripts passing in r26: trunk_layers, padding, reserved_tracks,
-utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power. Clock slew
-at TT is met since the leaf stage (50.0 ps in r26). Slew at SS is repaired at global route with a 20% margin set from
-the routed-to-estimate ratio of r19, and has been met in r19 to r22 and r26. Synthesis gives the same netlist in every
-run.
+remain (the CI run of cf5136d; r28 reads 93.3% by the own bench alone); the Murphi models under `make model`;
+constraints for `func` and `shift`; the whole flow from synthesis to GDS under `make signoff`, with chain stitching
+(17 chains, stitched again in the order of the built tree), the clock tree with leaf buffers placed inside their
+sinks' box, split leaves and leaf balancing, a leaf stage that splits the leaves whose clock slew the global route
+reads too high, the trunk stage, global and detailed routing with no violation, a threshold-swap ECO on the routed
+database, and the hand-off views (GDS, an abstract with the reserved tracks open, netlist, SPEF, timing models of both
+modes at SS, TT and FF, and the SDC of each mode and corner, read back against the project's constraints).
+
+Sign-off: SIGNOFF PASS at `icb` from a clean checkout for release 1.0 (r22), with `--record` and `--release`, and for
+main at ecfa6bc (r28), with every own script passing: trunk_layers, padding, reserved_tracks, utilization, clock_skew,
+xprop, vt_mix, scan_shift and idle_power. The trunk stage routes every trunk pin's via stack to a pad in its landing
+window and the trunk nets between their pads on M6 and M7 alone, along the global-route stage's tree, and stores them
+FIXED for the route stage; `trunk_layers` passes on its output and on r28's final database, with the trunk stage's
+list of nets equal to the nets it checks (466). Clock slew at TT is met since the leaf stage (49.0 ps in r28). Slew at
+SS is repaired at global route with a 20% margin and has been met in every clean run since r19. r28 repeated r26's
+stages through the trunk stage, and r27's route, ECO and sign-off figures, exactly.
 
 Open:
 
-- r26's two sign-off misses are fixed on main and passed in r27, which is not a clean checkout; a clean
-  `make signoff` of main is the next run;
-- release 1.1 itself: `--record`, `--release`, `make handoff`, the integration notes (still r22's figures), DRC over
-  all 247 windows by seeds, and the tag v1.1 wait for a clean run that passes sign-off. For the DRC, the windows
-  that seeds 1 to 38 draw were read, approximately, from the clipped layouts of short runs on r22's build: about 205
-  of the 247 in all, and a greedy choice needs 23 of those seeds to cover them, at about 14 minutes a run;
-- finding T-4: on r26 routing took at most 18.6 ps of FF hold (median 0.6 ps) from the 1,960 endpoints under 25 ps at
-  global route, the ECO's swaps included; the global route's hold margin (10 ps) is not yet set from it.
+- release 1.1: the DRC seeds on r28's build found one marker (above), so r28 is not released. The grid stage now
+  lengthens both facing strap ends, and fails on any end it cannot lengthen (run r31); the next step is one clean
+  `make signoff` of main, then `--record`, `--release`, `make handoff`, the integration notes (still r22's figures),
+  the DRC seeds again on that build, and the tag v1.1;
+- DRC over all 247 windows: on r28's build, 18 seeds finished before that run's machine stopped: 13 passed and 5
+  (25, 18, 36, 20, 11) found the one marker above; five more were not finished and their verdicts are unknown. By an
+  approximate mapping of window centres to the die, the default windows and those seeds drew about 212 of the 247
+  windows; the rest lie over register files and may never be drawn. The seeds run again on the release build;
+- finding T-4: routing and the ECO took at most 13.74 ps of FF hold in r27 and r28 (median 0.67 ps). A 20 ps margin
+  at global route (r29) left 20 FF hold misses on window entries' scan enables and cost 20.5 ps of setup, so the
+  margin stays 10 ps; a margin by endpoint class or a hold repair on the routed extraction has not been run;
+- the slew ratio on the `rsp3_data` port buffers' inputs (up to 1.34): its cause is bus coupling on adjacent M4
+  tracks in the strip above the last row, which the estimate cannot see (probe r30); the proposed double-spacing rule
+  for those nets has not been run.
 
 Known weaknesses:
 
-- in r27 hold at FF is met by only 0.70 ps, on the egress scan link `egr_valid` to `egr_flit[41]/SI`, which the ECO
-  read at +0.70 ps before and after its swaps (runs/r27-eco-fixes.rst);
+- hold at FF is met by only 0.70 ps, on the egress scan link `egr_valid` to `egr_flit[41]/SI`, which the global route
+  read at +10.16 ps and the ECO at +0.70 ps before and after its swaps (runs/r28-clean-signoff.rst);
 - the global-route stage's hold repair puts `HB4xp67` hold cells at the outputs of arbiter copy registers, ahead of
-  their functional loads, and that stage ends at -75.5 ps of setup at SS in r26 (-53.6 ps in r24); the ECO's
-  threshold swaps recovered it on the routed design (+25.4 ps at sign-off), with the hold cost above;
+  their functional loads, and that stage ends at -75.5 ps of setup at SS in r26 and r28; the ECO's threshold swaps
+  recover it on the routed design (+21.6 ps at sign-off), with the hold cost above;
 - the placement estimates of the clock at the tree and global route read the register clock spread at 115 to 141 ps
-  at SS, against 86.0 ps routed, so they do not bound the routed clocks (runs/r26-clean-signoff.rst);
-- in r22 (release 1.0) hold at FF was met by 1.8 ps on a scan chain link that the global route read at +10.7 ps;
-  the margin of 10 ps was not set from a correlation, and r26's correlation (above) is the first read on a whole
-  route with the trunk stage;
+  at SS, against 85.8 ps routed, so they do not bound the routed clocks (runs/r26-clean-signoff.rst);
 - synthesis keeps 56 unloaded `BUFx2` cells on the window's prefix spans, which the RTL marks to be kept; they serve
   no function;
-- the runs do not repeat exactly from a clean checkout: synthesis now does (r20 and r21 gave one netlist), and so do
-  placement and the tree builder, but the tree stage's last detailed placement differed between r20 and r21 by 0.2 um
-  of HPWL, and the runs part from there (runs/r20-leaf-slew.rst);
-- the slew margin at global route holds up to a routed-to-estimate ratio of 1.25; r21 read up to 1.305 and r22 up to
-  1.348, both on the `rsp3_data` port buffers' nets, so a pin repaired to the margin could still exceed 320 ps
-  (runs/r22-clean-signoff.rst); r22's worst was 285.5 ps;
+- runs repeat exactly only at a fixed thread count: r28 repeated r26 and r27 on 8 threads, while the global-route
+  stage on 6 threads starts from other figures (r29); r20 and r21 parted at the tree stage's detailed placement;
+- the slew margin at global route holds up to a routed-to-estimate ratio of 1.25, and the `rsp3_data` port buffers'
+  inputs read up to 1.34 (r30); their routed slew stays under the limit (268.0 ps at worst against 320 ps);
 - the leaf stage's threshold of 55 ps at SS rests on one ratio of routed to global-route clock slew, read on r20;
-- the correlations of routed to global-route figures come from a probe that reads the global-route database in a
-  session of its own, where the stored route lacks a pin on some hundreds of nets (459 in r22), so the ratios on
-  those nets are not sound;
+- a fresh read of the global-route database lacks the route to a pin on some hundreds of nets (EST-0026), so
+  correlations read that way are not sound on those nets; the hold correlation is read in the stages' own sessions;
 - the tree and global-route stages read the constraints before they estimate parasitics, so their repairs judge the
   port paths against a reference register chosen without wire delay; the ECO reads them after the routed parasitics,
   as sign-off does (runs/r16-r17-eco-reference.rst).
 
-The cell count is 7.8% over the planned 47,000, an estimate; the hold cells fell from 3,690 in r09 to 2,038 in r22.
+The cell count is 7.9% over the planned 47,000, an estimate; the hold cells fell from 3,690 in r09 to 2,038 in r22.
 The locked `cells` of 94,000 is a ceiling against gross error, not the estimate.
 
 ## Tools
@@ -140,7 +139,8 @@ timing models of `func` and `shift` at SS, TT and FF, and the SDC of each mode a
 signoff/icb.toml`, and then the own scripts `trunk-layers`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`,
 `xprop`, `vt-mix`, `scan-shift` and `idle-power`. The global-route stage runs `trunk_landing` on its own output and
 fails on any trunk pin without a free pad site in its landing window or without a pad (`make trunk-landing` runs it
-alone), and the trunk stage runs `trunk_layers` on its own output and fails on any exception. It takes about three hours on 8 threads (r26), half of it in
+alone), and the trunk stage runs `trunk_layers` on its own output and fails on any exception. The grid stage fails
+on any M5-M6 supply via at a strap end that it cannot give the kit's enclosure. It takes about three hours on 8 threads (r28: 2 h 52 min to the sign-off verdict), half of it in
 the trunk and route stages. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`
 reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-readback`), and writes a list (FILES) of
 the commit, the run, each file's size and checksum and each report's verdict.

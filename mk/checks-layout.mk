@@ -1,6 +1,7 @@
 .PHONY: trunk-layers padding reserved-tracks utilization clock-skew
 .PHONY: check-trunk-layers-bad check-padding-bad check-reserved-tracks-bad check-reserved-tracks-abstract-bad
 .PHONY: check-utilization-bad check-clock-skew-bad trunk-landing check-trunk-landing-bad check-trunk-layers-list-bad
+.PHONY: drc-windows check-drc-windows-bad
 
 LAYOUT_DB ?= $(BUILD)/final/icb.odb
 LAYOUT_LEF ?= $(BUILD)/final/icb.lef
@@ -86,3 +87,29 @@ check-utilization-bad:
 
 check-clock-skew-bad:
 	$(call bad_case,clock_skew,clock_skew_early,$(CLOCK_DB),CORNER=SS,clock_skew_SS)
+
+# The platform's deck on grid cells of the die, for the windows that sign-off's seeds do not reach.
+# Markers in rules that sign-off counted as stock in its own runs on this layout are not judged.
+DRC_GDS ?= $(BUILD)/final/icb.gds
+DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_STOCK ?= $(BUILD)/signoff/icb/drc/violations.txt
+DRC_CELLS ?= $(CHECK_REPORTS)/drc_cells_all.txt
+DRC_WORK ?= $(CHECK_REPORTS)/drc_windows
+
+$(CHECK_REPORTS)/drc_cells_all.txt:
+	mkdir -p $(@D)
+	for column in $$(seq 0 12); do for row in $$(seq 0 18); do echo "$$column $$row"; done; done > $@
+
+drc-windows: $(DRC_CELLS)
+	@$(PYTHON_EXE) scripts/drc_windows.py --gds $(DRC_GDS) --deck $(DRC_DECK) --stock $(DRC_STOCK) \
+	  --cells $(DRC_CELLS) --work $(DRC_WORK) --jobs $(THREADS)
+
+# a 10 nm square of M5 planted in one grid cell
+check-drc-windows-bad:
+	mkdir -p $(CHECK_BAD)
+	echo "6 8" > $(CHECK_BAD)/drc_windows_cell.txt
+	@! $(PYTHON_EXE) scripts/drc_windows.py --plant --gds $(DRC_GDS) --deck $(DRC_DECK) --stock $(DRC_STOCK) \
+	  --cells $(CHECK_BAD)/drc_windows_cell.txt --work $(CHECK_BAD)/drc_windows --jobs 1 > $(CHECK_BAD)/drc_windows.out
+	@cat $(CHECK_BAD)/drc_windows.out
+	@grep -q '^drc_windows: marker M5.W.1 ' $(CHECK_BAD)/drc_windows.out || { echo "check-drc-windows-bad: no M5.W.1 marker"; exit 1; }
+	@echo "drc_windows_plant: failed as expected"

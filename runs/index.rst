@@ -332,6 +332,17 @@ something follows the table.
      - none in seed 25's windows
      - not measured
      - not counted
+   * - r32
+     - fce6ca3, clean checkout of 0e505f7 (release 1.1)
+     - make signoff; SIGNOFF PASS; trunk_layers and every own script pass; ``--record`` and ``--release`` pass; DRC
+       seeds and ``drc_windows`` over the rest of the die pass
+     - +21.6
+     - 0
+     - +0.70 (FF)
+     - 0
+     - 0 from the router and sign-off's routing check; none in the deck's windows or in ``drc_windows``
+     - 21,947 die
+     - 50,713
 
 Records
 -------
@@ -367,5 +378,7 @@ Records
    r29-hold-margin-trial
    r30-rsp3-slew
    r31-strap-end
+   r32-clean-signoff
    release-1.0
+   release-1.1
    rtl-freeze

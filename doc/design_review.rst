@@ -216,9 +216,9 @@ has its failing case and the fix that the plan took.
      - serious
      - The grid does not change. The tree cells move instead (T-5), so the IR drop and its share stand as released.
        The grid stage's strap-end fix of run r31 adds one 22 nm piece of M5 and no strap.
-     - sign-off IR at SS of run r28 (``make ir-budget``): 3.62 mV on ``VDD`` and 4.53 mV on ``VSS``, against 4.68 and
-       4.50 mV at release 1.0. The ``VSS`` drop is 0.03 mV over the share released to the block, a change to the
-       hand-off that release 1.1's record and integration notes must name
+     - sign-off IR at SS of runs r28 and r32 (``make ir-budget``), equal in both: 3.62 mV on ``VDD`` and 4.53 mV on
+       ``VSS``, against 4.68 and 4.50 mV at release 1.0. The ``VSS`` drop is 0.03 mV over the share released to the
+       block, a change to the hand-off that the integration notes (Supply) and runs/release-1.1.rst name
    * - T-4
      - r22's worst chain link read +10.7 ps at global route and +1.8 ps routed, because its two clocks moved by
        different amounts. The error adds, so a ratio of slacks near zero predicts nothing, and a correlation read on

@@ -7,7 +7,7 @@ the resets and scan on its south edge. Its ports, protocols and registers are gi
 in *ICB specification*.
 
 The figures of the pins, the clock insertion delay, the routing over the block, the supply, the power and the checks
-are those of run r22 (see runs/). ``make reports`` prints them again from a finished build, reading the final
+are those of run r32 (see runs/), the run of release 1.1. ``make reports`` prints them again from a finished build, reading the final
 database, the abstract, sign-off's reports and the own checks' reports.
 
 Views
@@ -256,8 +256,8 @@ The chip balances its tree against the arrival of each clock at the block's regi
 arrivals at the register clock pins in the ``func`` mode (the ``shift`` mode gives the same), in ps from the edge at the
 block's clock pin, from its timing reports (``make clock-latency``). Sign-off drives each clock pin through a
 ``BUFx4_ASAP7_75t_R``, as it does every input, and the chip's own driver takes its place. The arrivals carry no OCV
-derate. At SS they lie midway between the late and early arrivals at the flops with the 5% derate (507.7 and 438.8
-ps on average, ``clock_skew``), and at FF likewise (280.1 and 242.1 ps).
+derate. At SS they lie midway between the late and early arrivals at the flops with the 5% derate (510.1 and 440.7
+ps on average, ``clock_skew``), and at FF likewise (281.8 and 243.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -273,59 +273,61 @@ ps on average, ``clock_skew``), and at FF likewise (280.1 and 242.1 ps).
    * - SS
      - ``clk``
      - 7,359
-     - 436.9
-     - 473.3
-     - 500.9
-     - 473.3
+     - 441.6
+     - 475.4
+     - 503.5
+     - 475.4
    * - SS
      - ``pclk``
      - 77
-     - 214.9
-     - 230.0
-     - 241.4
-     - 238.7
+     - 218.3
+     - 233.4
+     - 244.7
+     - 242.3
    * - TT
      - ``clk``
      - 7,359
-     - 312.5
-     - 338.0
-     - 362.6
-     - 338.0
+     - 316.6
+     - 339.7
+     - 363.8
+     - 339.7
    * - TT
      - ``pclk``
      - 77
-     - 151.6
-     - 162.2
+     - 153.9
+     - 164.5
+     - 172.6
      - 170.4
-     - 167.9
    * - FF
      - ``clk``
      - 7,359
-     - 241.7
-     - 261.1
-     - 283.7
-     - 261.1
+     - 245.3
+     - 262.6
+     - 284.8
+     - 262.6
    * - FF
      - ``pclk``
      - 77
-     - 115.5
-     - 123.5
-     - 129.9
-     - 127.5
+     - 117.2
+     - 125.1
+     - 131.4
+     - 129.3
 
 Sign-off times the port budgets of *ICB interface*, Ports, from the clock's arrival at a reference register, the one
 nearest the mean arrival of its clock (last column). The chip's registers on the links must see their edge at that
 time, so the chip's tree must reach the block's ``clk`` pin earlier than their clock pins by the reference arrival,
-473.3 ps at SS and 261.1 ps at FF, and its ``pclk`` pin earlier than the APB registers' by 238.7 ps at SS and 127.5 ps
-at FF.
-On average the register files' clock pins arrive 16 ps after the flops' at SS and 11 ps after them at FF with the late
-derate, and 17 and 10 ps with the early one (``clock_skew``).
+475.4 ps at SS and 262.6 ps at FF, and its ``pclk`` pin earlier than the APB registers' by 242.3 ps at SS and 129.3 ps
+at FF. Release 1.0, whose clock trunk ran partly on M2 to M5, gave 473.3 and 261.1 ps for ``clk``.
+On average the register files' clock pins arrive 17 ps after the flops' at SS and 12 ps after them at FF with the late
+derate, and 17 and 11 ps with the early one (``clock_skew``).
 
 Routing over the block
 ----------------------
 
 Every fourth track on M5 and M7, counted from the block's lower-left corner, holds no block wire, via or supply shape,
-and is free for the chip's own routing across the block. No other M1 to M7 resource over the block is free. In R0 the
+and is free for the chip's own routing across the block. No other M1 to M7 resource over the block is free. The
+block's clock trunk, the 466 nets of ``clk`` and ``pclk`` that drive buffers or gates, lies on M6 and M7 only, apart
+from a via stack at each of its 1,525 pins within 0.2 um of the pin (``trunk_layers``). In R0 the
 reserved tracks lie at these positions from that corner (``make reserved-grid``):
 
 .. list-table::
@@ -367,7 +369,7 @@ Supply
 Static IR drop is judged at SS, and the specification's limit of 2.5% of 0.63 V, 15.75 mV, on each rail covers the
 whole path from the chip's supply to the block's cells. The block's own drop and the drop of the chip's grid to the
 block's M9 pins add, so the chip's grid has the rest. Sign-off analyses the block alone, with each rail held ideal at
-its M9 straps and the block drawing 39.6 mW, which is the cells' power under ``test=workload`` with 1.5 mW for each
+its M9 straps and the block drawing 39.7 mW, which is the cells' power under ``test=workload`` with 1.5 mW for each
 ``fakeregfile_128x64`` and 1.0 mW for each ``fakeregfile_64x64`` (``make ir-budget``).
 
 .. list-table::
@@ -379,16 +381,18 @@ its M9 straps and the block drawing 39.6 mW, which is the cells' power under ``t
      - average drop
      - left to the chip's grid
    * - ``VDD``
-     - 4.68 mV (0.74%)
-     - 0.63 mV
-     - 11.07 mV (1.76%)
-   * - ``VSS``
-     - 4.50 mV (0.71%)
+     - 3.62 mV (0.57%)
      - 0.64 mV
-     - 11.25 mV (1.79%)
+     - 12.13 mV (1.93%)
+   * - ``VSS``
+     - 4.53 mV (0.72%)
+     - 0.64 mV
+     - 11.22 mV (1.78%)
 
 The chip's grid must keep its static drop at the block's M9 pins within the last column at SS while the block draws
-39.6 mW. The register files' power is the specification's estimate, so these figures are estimates.
+39.7 mW. Release 1.0 left 11.07 mV on ``VDD`` and 11.25 mV on ``VSS`` to the chip. In release 1.1 the ``VDD`` share
+is 1.06 mV larger and the ``VSS`` share 0.03 mV smaller, a change to the hand-off. The block's grid is that of release 1.0 with one 22 nm piece of ``VSS`` M5 added at a strap end for the
+kit's via enclosure. The register files' power is the specification's estimate, so these figures are estimates.
 
 Power
 -----
@@ -409,25 +413,25 @@ power-table``). The register files are not included. The specification takes 1.5
      - clock tree at idle, mW
      - leakage at idle, mW
    * - SS
-     - 15.757
-     - 1.079
+     - 15.810
+     - 1.083
      - 6.85%
      - 0.659
-     - 0.145
+     - 0.149
    * - TT
-     - 19.902
+     - 19.958
      - 1.200
-     - 6.03%
-     - 0.820
-     - 0.012
-   * - FF
-     - 25.660
-     - 1.543
      - 6.01%
+     - 0.820
+     - 0.013
+   * - FF
+     - 25.728
+     - 1.543
+     - 6.00%
      - 1.069
      - 0.008
 
-The limit on the idle share is 15% at every corner. At SS the block draws 39.6 mW under load with the register files,
+The limit on the idle share is 15% at every corner. At SS the block draws 39.7 mW under load with the register files,
 the figure of the IR analysis.
 
 Scan
@@ -451,10 +455,13 @@ The views rest on these limits of the kit and of the block's own sign-off (``mak
   specification's 1.5 mW and 1.0 mW a macro and are estimates as well.
 * The register files have no layout. They stand as black boxes in the block's GDS and are taken as their LEF pins in
   the block's DRC and LVS, so nothing inside them has been checked.
-* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins (no short, and none of 52,656
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins (no short, and none of 52,604
   nets open) and extracted no device.
-* The DRC deck ran its 258 rules on 50 of the die's 247 windows, drawn by a seed, and found no violation there. The
-  other 197 windows were not checked. 27,296 markers in 11 rules that stock blocks also break were not judged.
+* Sign-off's DRC deck ran its 258 rules on its 50 default windows and on the windows of 13 more seeds, 193 of the
+  die's 247 windows in all, and found no violation there. The 54 windows that no seed drew were checked by the
+  project's ``drc_windows`` with the platform's deck, judged against the rules that sign-off counts as stock, since
+  the seeds' draw rarely reaches windows over the register files. Markers in the rules that stock blocks also break
+  (27,541 in 11 rules in the default windows) were not judged.
 * One set of RC rules serves the slow and the fast corner, so the SPEF is the same at every corner.
 * The activity for power comes from a run without cell delays, so glitch power is left out.
 

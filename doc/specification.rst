@@ -853,7 +853,7 @@ Known risks as built
 
 Three risks were known before layout: the padded density of the window, the reserved M5 and M7 tracks where the wide
 buses turn into the register-file columns, and the idle limit with unit gates under a trunk that stays on M6 and M7.
-The figures below are those of run r22 (see runs/), printed by ``make window-density``, ``make column-congestion``,
+The figures below are those of run r32 (see runs/), the run of release 1.1, printed by ``make window-density``, ``make column-congestion``,
 ``make gate-depth`` and ``make power-table``.
 
 Window density
@@ -878,17 +878,17 @@ wholly inside or wholly outside the region.
    * - window
      - 4,694.8
      - 59.7%
-     - 62.8%
-     - 73.1%
-     - 76.2%
+     - 62.9%
+     - 72.0%
+     - 75.8%
    * - rest of the core
      - 9,944.4
      - 42.8%
-     - 44.4%
-     - 81.3%
-     - 84.1%
+     - 44.5%
+     - 80.6%
+     - 83.4%
 
-The padding adds 3.1 points in the window (5,121 padded cells) against 1.6 elsewhere (5,703). Global placement aims
+The padding adds 3.2 points in the window (5,121 padded cells) against 1.7 elsewhere (5,703). Global placement aims
 at a density of 0.60. The densest tile of the block is not in the window but in the west pin channel
 (x = 2.16 to 12.96 um, y = 99.36 to 110.16 um). ``padding`` found no exception among the 10,824 padded cells, and
 detailed routing ended with no violation.
@@ -915,59 +915,58 @@ when it needs more.
      - overflow
    * - ingress column and tracker 0, west face (x = 18.48 um)
      - 2,840
-     - 24.5%
-     - 44
-     - 7.7%
+     - 25.3%
+     - 38
+     - 8.0%
      - 14
      - 0
    * - ingress column and tracker 1, east face (x = 35.21 um)
      - 2,840
-     - 33.0%
-     - 134
-     - 7.7%
-     - 33
+     - 36.5%
+     - 232
+     - 6.9%
+     - 19
      - 0
    * - tracker 2, west face (x = 41.71 um)
      - 490
-     - 47.4%
-     - 107
-     - 24.3%
-     - 6
+     - 47.7%
+     - 102
+     - 16.8%
+     - 0
      - 0
    * - tracker 3, east face (x = 58.44 um)
      - 490
-     - 12.7%
+     - 13.7%
      - 0
      - 5.0%
      - 18
      - 0
    * - egress column, west face (x = 85.87 um)
      - 1,970
-     - 51.1%
-     - 331
-     - 21.1%
-     - 126
+     - 51.6%
+     - 414
+     - 19.6%
+     - 60
      - 0
    * - egress column, east face (x = 102.60 um)
      - 1,970
-     - 27.6%
-     - 182
-     - 8.9%
-     - 0
+     - 28.3%
+     - 129
+     - 9.5%
+     - 2
      - 0
    * - whole block
      - 67,416
-     - 22.1%
-     - 3,662
-     - 7.1%
-     - 572
+     - 22.4%
+     - 3,757
+     - 7.5%
+     - 391
      - 0
 
-No gcell overflows on M5 or M7. The router's report of its first pass, before repair, agrees (M5 22.02%, M7 7.86%, no
-overflow). The egress column's west face and tracker 2's west face are the busiest edges on M5 (51.1% and 47.4%, more
-than twice the block's usage), and tracker 2's west face and the egress column's west face the busiest on M7 (24.3%
-and 21.1%, about three times), with one gcell in six of the egress column's west face full on M5. The reserved
-tracks therefore cost no overflow at the columns.
+No gcell overflows on M5 or M7. The router's report of its first pass, before repair, agrees (M5 22.06%, M7 8.05%, no
+overflow). The egress column's west face and tracker 2's west face are the busiest edges on M5 (51.6% and 47.7%, more
+than twice the block's usage) and on M7 (19.6% and 16.8%, more than twice), with one gcell in five of the egress
+column's west face full on M5. The reserved tracks therefore cost no overflow at the columns.
 
 Idle power and gate depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1050,23 +1049,23 @@ and 32 clock pins under no gate. The idle limit of 15% holds with a wide margin 
      - clock tree at idle, mW
      - idle share
    * - SS
-     - 15.757
-     - 1.079
+     - 15.810
+     - 1.083
      - 0.659
      - 6.85%
    * - TT
-     - 19.902
+     - 19.958
      - 1.200
      - 0.820
-     - 6.03%
+     - 6.01%
    * - FF
-     - 25.660
+     - 25.728
      - 1.543
      - 1.069
-     - 6.01%
+     - 6.00%
 
 These are standard-cell figures from ``idle_power``. The clock tree and gates take about three fifths of the idle
-power at SS and about seven tenths at TT and FF. Leakage at idle is 0.145 mW at SS, far below the 0.9 mW that 28% SLVT
+power at SS and about seven tenths at TT and FF. Leakage at idle is 0.149 mW at SS, far below the 0.9 mW that 28% SLVT
 would have cost (see Clock gating and idle power).
 
 Decision-loop budget

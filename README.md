@@ -6,44 +6,40 @@ four egress channels. Syncs close an epoch, leave after every older operation, a
 clusters have acknowledged them. The block is one hardened level, `icb`, in ASAP7 at 850 MHz, with 20 register files
 and an APB port on its own 100 MHz clock. The specification is in doc/.
 
-<img src="runs/r28-routed.png" width="200" alt="routed ICB, run r28: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
+<img src="runs/r32-routed.png" width="200" alt="routed ICB, run r32: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre">
 
-Release 1.0 (tag v1.0, run r22) is signed off with one target of the requirements unmet: 2,365 trunk segments below
-M6. Main is working toward release 1.1, which routes the clock trunk on M6 and M7 only. Run r28, one `make signoff`
-from a clean checkout of ecfa6bc on 8 threads, gave **SIGNOFF PASS** at `icb` with `trunk_layers` passing (no
-exception on the 466 trunk nets) and every own script passing (runs/r28-clean-signoff.rst). The DRC seeds run on its
-build for the release then found one marker outside the deck's default windows: an M5-M6 supply via at the end of an
-M5 strap without the kit's enclosure (V5.M5.EN.1, at 99.12, 126.87 um), which the grid stage had left since release
-1.0. The grid stage is fixed on main (run r31), so release 1.1 waits for one more clean `make signoff` with that fix.
-RTL freeze is declared. Release 1.0's hand-off package is that of `make handoff RUN=r22` (runs/release-1.0.rst).
+Release 1.1 (tag v1.1, run r32) is signed off: one `make signoff` from a clean checkout of 0e505f7 on 8 threads gave
+**SIGNOFF PASS** at `icb`, with `trunk_layers` passing (no exception on the 466 trunk nets, which lie on M6 and M7
+apart from a via stack at each pin) and every own script passing, and `--record` and `--release` passed on its build
+(runs/release-1.1.rst). It meets every target of the requirements. Release 1.0 (tag v1.0, run r22) had left the trunk
+rule unmet. RTL freeze is declared.
 
 ## Targets and results
 
-Figures come from run r28 (runs/r28-clean-signoff.rst): `make signoff` from a clean checkout of ecfa6bc on 8 threads.
-The RTL is that of fce6ca3, frozen. Commits after ecfa6bc change records and documents, and the grid stage's rule for
-M5 strap ends, which adds one 22 nm piece of M5 to the grid (run r31). Release 1.0's figures (r22) are in
-runs/r22-clean-signoff.rst.
+Figures come from run r32 (runs/r32-clean-signoff.rst): `make signoff` from a clean checkout of 0e505f7 on 8 threads.
+The RTL is that of fce6ca3, frozen. Commits after 0e505f7 change records and documents, and add the `drc-windows`
+script. Release 1.0's figures (r22) are in runs/r22-clean-signoff.rst.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at least 1.0 accepted a cycle | 1.0 | sign-off bench, test=workload |
 | sync latency behind an empty window | at most 12 cycles | 11 | sign-off bench, test=latency |
-| core clock, setup at SS with 5% OCV | 1.176 ns | met, +21.6 ps | r28, sign-off slack |
-| hold at SS, TT and FF | 8 ps uncertainty | met, +0.70 ps at FF, +13.9 ps at TT, +27.8 ps at SS | r28, sign-off slack |
-| port registers | within 5% of the period of the mean | met, 27.7 ps from the mean | r28, sign-off clocks |
-| clock slew at TT | at most 60 ps | met, 49.0 ps at worst | r28, sign-off clocks |
-| register clock spread | within 5% of the period of the mean, SS and FF | met, SS 85.8 ps and FF 62.0 ps of spread, no pin over | r28, clock_skew |
-| slew, capacitance, fanout | Liberty's limits | met | r28, sign-off electrical |
-| SLVT share | at most 28% of cells | 0.33% (LVT 1.13%) | r28, vt_mix |
-| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r28, utilization |
-| cells | about 47,000 (estimate) | 50,713 placed | r28, sign-off size |
-| static IR drop | 2.5% a rail at SS | 0.72% (4.53 mV) at 39.7 mW (estimate: typical-only macro views) | r28, sign-off ir |
-| idle power | at most 15% of full load | SS 6.85%, TT 6.01%, FF 6.00% | r28, idle_power |
-| trunk layers | no exceptions | met: no exception on 466 trunk nets ([picture](runs/r28-trunk.png)) | r28, trunk_layers |
-| padding | no exceptions | none | r28, padding |
-| reserved tracks | no exceptions | none, in the routed design and in the abstract | r28, reserved_tracks |
-| routing | no violation | none | r28, sign-off routing |
-| DRC | no class beyond a stock block's | **not met**: none in the deck's 50 default windows, but 1 V5.M5.EN.1 in the windows of seed 25 (fixed on main, run r31) | r28, sign-off drc and seeds |
+| core clock, setup at SS with 5% OCV | 1.176 ns | met, +21.6 ps | r32, sign-off slack |
+| hold at SS, TT and FF | 8 ps uncertainty | met, +0.70 ps at FF, +13.9 ps at TT, +27.8 ps at SS | r32, sign-off slack |
+| port registers | within 5% of the period of the mean | met, 27.7 ps from the mean | r32, sign-off clocks |
+| clock slew at TT | at most 60 ps | met, 49.0 ps at worst | r32, sign-off clocks |
+| register clock spread | within 5% of the period of the mean, SS and FF | met, SS 85.8 ps and FF 62.0 ps of spread, no pin over | r32, clock_skew |
+| slew, capacitance, fanout | Liberty's limits | met | r32, sign-off electrical |
+| SLVT share | at most 28% of cells | 0.33% (LVT 1.13%) | r32, vt_mix |
+| outline | 2:3, 52% starting utilization | die 120.96 x 181.44 um, 51.62% | r32, utilization |
+| cells | about 47,000 (estimate) | 50,713 placed | r32, sign-off size |
+| static IR drop | 2.5% a rail at SS | 0.72% (4.53 mV) at 39.7 mW (estimate: typical-only macro views) | r32, sign-off ir |
+| idle power | at most 15% of full load | SS 6.85%, TT 6.01%, FF 6.00% | r32, idle_power |
+| trunk layers | no exceptions | met: no exception on 466 trunk nets ([picture](runs/r32-trunk.png)) | r32, trunk_layers |
+| padding | no exceptions | none | r32, padding |
+| reserved tracks | no exceptions | none, in the routed design and in the abstract | r32, reserved_tracks |
+| routing | no violation | none | r32, sign-off routing |
+| DRC | no class beyond a stock block's | met: none in the deck's default windows and 13 seeds (193 of 247 windows); the 54 windows that no seed drew pass `drc_windows` | r32, sign-off drc, seeds, drc_windows |
 
 ## RTL freeze
 
@@ -59,7 +55,7 @@ unit with all 20 register files, at a window depth of 28; the testbench (eleven 
 passing on the RTL and on both netlists, with 100% of lines and branches, and a second bench that checks the clock
 gates themselves; mutants: 30 of 30 caught (one more proved equivalent) and 20 of 20 in control logic, and 28 of 30 by
 the design's own bench alone, the figure that binds at a release, where survivors 15 and 21 (clock gates held open)
-remain (the CI run of cf5136d; r28 reads 93.3% by the own bench alone); the Murphi models under `make model`;
+remain (r32 reads 93.3% by the own bench alone); the Murphi models under `make model`;
 constraints for `func` and `shift`; the whole flow from synthesis to GDS under `make signoff`, with chain stitching
 (17 chains, stitched again in the order of the built tree), the clock tree with leaf buffers placed inside their
 sinks' box, split leaves and leaf balancing, a leaf stage that splits the leaves whose clock slew the global route
@@ -67,25 +63,27 @@ reads too high, the trunk stage, global and detailed routing with no violation, 
 database, and the hand-off views (GDS, an abstract with the reserved tracks open, netlist, SPEF, timing models of both
 modes at SS, TT and FF, and the SDC of each mode and corner, read back against the project's constraints).
 
-Sign-off: SIGNOFF PASS at `icb` from a clean checkout for release 1.0 (r22), with `--record` and `--release`, and for
-main at ecfa6bc (r28), with every own script passing: trunk_layers, padding, reserved_tracks, utilization, clock_skew,
-xprop, vt_mix, scan_shift and idle_power. The trunk stage routes every trunk pin's via stack to a pad in its landing
-window and the trunk nets between their pads on M6 and M7 alone, along the global-route stage's tree, and stores them
-FIXED for the route stage; `trunk_layers` passes on its output and on r28's final database, with the trunk stage's
-list of nets equal to the nets it checks (466). Clock slew at TT is met since the leaf stage (49.0 ps in r28). Slew at
-SS is repaired at global route with a 20% margin and has been met in every clean run since r19. r28 repeated r26's
-stages through the trunk stage, and r27's route, ECO and sign-off figures, exactly.
+Sign-off: SIGNOFF PASS at `icb` from a clean checkout for release 1.0 (r22) and release 1.1 (r32), each with
+`--record` and `--release`; for release 1.1 with every own script passing: trunk_layers, padding, reserved_tracks,
+utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power. The trunk stage routes every trunk pin's via stack
+to a pad in its landing window and the trunk nets between their pads on M6 and M7 alone, along the global-route
+stage's tree, and stores them FIXED for the route stage; `trunk_layers` passes on its output and on r32's final
+database, with the trunk stage's list of nets equal to the nets it checks (466). Clock slew at TT is met since the
+leaf stage (49.0 ps in r32). Slew at SS is repaired at global route with a 20% margin and has been met in every clean
+run since r19. r32 repeated r28 in every stage but the grid, and in every sign-off figure. The hand-off package of
+release 1.1 is that of `make handoff RUN=r32` (runs/release-1.1.rst).
+
+DRC over the whole die: sign-off's deck ran on its default windows and on 13 seeds on r32's build, all
+passing, and drew 193 of the 247 windows by a mapping of each clipped window to the die's grid. The draw reaches
+windows over the register files and at the die's corners rarely or never, so the 54 windows that it did not
+draw were checked by `drc_windows`, the platform's deck on those grid cells, which passed (runs/release-1.1.rst).
 
 Open:
 
-- release 1.1: the DRC seeds on r28's build found one marker (above), so r28 is not released. The grid stage now
-  lengthens both facing strap ends, and fails on any end it cannot lengthen (run r31); the next step is one clean
-  `make signoff` of main, then `--record`, `--release`, `make handoff`, the integration notes (still r22's figures),
-  the DRC seeds again on that build, and the tag v1.1;
-- DRC over all 247 windows: on r28's build, 18 seeds finished before that run's machine stopped: 13 passed and 5
-  (25, 18, 36, 20, 11) found the one marker above; five more were not finished and their verdicts are unknown. By an
-  approximate mapping of window centres to the die, the default windows and those seeds drew about 212 of the 247
-  windows; the rest lie over register files and may never be drawn. The seeds run again on the release build;
+- tool: `signoff run --only drc --seed N` left 28 of the 247 windows undrawn in 68 draws, 12 of the 19 over the
+  ingress register-file column among them, so whole-die DRC cannot be reached by seeds;
+  `drc_windows` stands in for those windows, judged against the rules that sign-off counts as stock on the same
+  layout;
 - finding T-4: routing and the ECO took at most 13.74 ps of FF hold in r27 and r28 (median 0.67 ps). A 20 ps margin
   at global route (r29) left 20 FF hold misses on window entries' scan enables and cost 20.5 ps of setup, so the
   margin stays 10 ps; a margin by endpoint class or a hold repair on the routed extraction has not been run;
@@ -96,15 +94,15 @@ Open:
 Known weaknesses:
 
 - hold at FF is met by only 0.70 ps, on the egress scan link `egr_valid` to `egr_flit[41]/SI`, which the global route
-  read at +10.16 ps and the ECO at +0.70 ps before and after its swaps (runs/r28-clean-signoff.rst);
+  read at +10.16 ps and the ECO at +0.70 ps before and after its swaps (runs/r32-clean-signoff.rst);
 - the global-route stage's hold repair puts `HB4xp67` hold cells at the outputs of arbiter copy registers, ahead of
-  their functional loads, and that stage ends at -75.5 ps of setup at SS in r26 and r28; the ECO's threshold swaps
+  their functional loads, and that stage ends at -75.5 ps of setup at SS in r26, r28 and r32; the ECO's threshold swaps
   recover it on the routed design (+21.6 ps at sign-off), with the hold cost above;
 - the placement estimates of the clock at the tree and global route read the register clock spread at 115 to 141 ps
   at SS, against 85.8 ps routed, so they do not bound the routed clocks (runs/r26-clean-signoff.rst);
 - synthesis keeps 56 unloaded `BUFx2` cells on the window's prefix spans, which the RTL marks to be kept; they serve
   no function;
-- runs repeat exactly only at a fixed thread count: r28 repeated r26 and r27 on 8 threads, while the global-route
+- runs repeat exactly only at a fixed thread count: r28 repeated r26 and r27 on 8 threads, and r32 repeated r28, while the global-route
   stage on 6 threads starts from other figures (r29); r20 and r21 parted at the tree stage's detailed placement;
 - the slew margin at global route holds up to a routed-to-estimate ratio of 1.25, and the `rsp3_data` port buffers'
   inputs read up to 1.34 (r30); their routed slew stays under the limit (268.0 ps at worst against 320 ps);
@@ -140,10 +138,17 @@ signoff/icb.toml`, and then the own scripts `trunk-layers`, `padding`, `reserved
 `xprop`, `vt-mix`, `scan-shift` and `idle-power`. The global-route stage runs `trunk_landing` on its own output and
 fails on any trunk pin without a free pad site in its landing window or without a pad (`make trunk-landing` runs it
 alone), and the trunk stage runs `trunk_layers` on its own output and fails on any exception. The grid stage fails
-on any M5-M6 supply via at a strap end that it cannot give the kit's enclosure. It takes about three hours on 8 threads (r28: 2 h 52 min to the sign-off verdict), half of it in
-the trunk and route stages. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`
+on any M5-M6 supply via at a strap end that it cannot give the kit's enclosure. It takes three to four hours on 8
+threads (r28: 2 h 52 min to the sign-off verdict; r32, on a slower machine, 3 h 51 min), half of it in the trunk and
+route stages. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`
 reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-readback`), and writes a list (FILES) of
 the commit, the run, each file's size and checksum and each report's verdict.
+
+`make drc-windows` runs the platform's KLayout deck on grid cells of the die, all 247 by default or those listed in
+`DRC_CELLS` (one "column row" a line, 13 columns and 19 rows), each clipped with a 1 um margin. It fails on a marker
+inside a cell in a rule that sign-off's own DRC runs on the same layout (`DRC_STOCK`, their violations.txt files) do
+not count as stock, and on a cell whose deck ends without a report. It stands in for the windows that sign-off's
+seeds do not draw, and is not part of `make signoff`.
 
 Other targets: `make bench` (quick Verilator runs), `make model`, one target for each stage (`synth`, `floorplan`,
 `pdn`, `scan`, `place`, `stitch`, `cts`, `leaves`, `grt`, `route`, `eco`, `final`, and `trunk`, the trunk stage,

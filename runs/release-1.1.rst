@@ -147,7 +147,10 @@ the reach of the deck's latch-up rule. It ran on the 56 cells that no seed had d
    drc_windows: PASS
 
 Its bad case (``make check-drc-windows-bad``, a 10 nm square of M5 planted in cell 6, 8) failed as intended with
-M5.W.1 and M5.W.5 markers. In its first runs it also failed, wrongly, on three kinds of clip artifact: markers of cut
+M5.W.1 and M5.W.5 markers on the script's first version, before the flattening and the 30 um rerun. On the final
+version the first pass of the bad case finds the planted M5.W.1 at (60.48, 81.17) and sends the cell to the rerun,
+which had run for over 25 minutes (14 GB) on that dense cell without finishing when this record was written, so the
+final version's bad case has not been seen to end. In its first runs it also failed, wrongly, on three kinds of clip artifact: markers of cut
 via cells reported in their own coordinates (cured by flattening the clip), a rule that the deck names "  " (M1.S.2,
 named from its description), and ACTIVE.LUP.1 in cell 1, 0, where the 1 um clip had lost the taps within the rule's
 30 um. With 30 um of context that cell has no marker outside the stock rules.

@@ -83,7 +83,9 @@ Open:
 - tool: `signoff run --only drc --seed N` left 28 of the 247 windows undrawn in 68 draws, 12 of the 19 over the
   ingress register-file column among them, so whole-die DRC cannot be reached by seeds;
   `drc_windows` stands in for those windows, judged against the rules that sign-off counts as stock on the same
-  layout;
+  layout. Its bad case failed as intended on its first version; on the final version, with the 30 um rerun, the
+  first pass finds the planted marker, but the rerun of that dense cell had not ended after 25 minutes, so the final
+  version's bad case has not been seen to end;
 - finding T-4: routing and the ECO took at most 13.74 ps of FF hold in r27 and r28 (median 0.67 ps). A 20 ps margin
   at global route (r29) left 20 FF hold misses on window entries' scan enables and cost 20.5 ps of setup, so the
   margin stays 10 ps; a margin by endpoint class or a hold repair on the routed extraction has not been run;

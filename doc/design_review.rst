@@ -71,7 +71,8 @@ Test names are runs of the testbench (``test=...``), the project's own checks (`
        register reads disabled. ``presetn`` alone shows channel 2 enabled while the ``clk`` side keeps it disabled.
      - serious
      - The control handshake runs continuously, so the ``clk`` copy follows the APB registers after a write and after
-       either reset. An access to ``clk``-side state during its reset completes with ``apb_pslverr``.
+       either reset. An access to ``clk``-side state during its reset completes with ``apb_pslverr``, except as given
+       in *ICB interface*, Access timing.
      - ``test=reset_clk``, ``test=reset_apb``, ``test=registers``
    * - DR-8
      - Idle power was budgeted at TT, where the ratio reads 6%. At SS with 28% SLVT and LVT elsewhere, leakage is about

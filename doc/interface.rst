@@ -295,7 +295,8 @@ Acknowledgments
 
 Each cluster acknowledges every marker it receives once, in order, with a one-cycle pulse on its bit of ``ack_valid``.
 Pulses of one cluster can come in consecutive cycles, and any number of bits can pulse in one cycle. A pulse from a
-cluster that has acknowledged every marker sent since ``rst_n`` is ignored.
+cluster that has acknowledged every marker emitted since ``rst_n`` is ignored. A marker is outstanding at every cluster
+from the cycle it leaves the window, so a pulse that comes while it waits for egress is taken as its acknowledgment.
 
 APB
 ---
@@ -323,7 +324,8 @@ and bits 1:0 are not read. Writes are always of the whole word.
      - ignored, ``apb_pslverr`` low, with or without wait states
    * - access to ``STATUS`` or an event counter while the ``pclk`` side sees the ``clk`` domain in reset, or during
        which the ``clk`` domain enters reset
-     - ``apb_pslverr`` high, read data 0
+     - ``apb_pslverr`` high, read data 0. An access that completes within three ``pclk`` cycles after ``rst_n`` falls,
+       or four after a metastable sample, can instead complete normally, a read with a value from before the fall.
    * - any access while the synchronized ``presetn`` is active
      - does not complete, ``apb_pready`` low
 
@@ -496,14 +498,15 @@ listed is correct, and a testbench accepts any of them.
      - The value is the counter's at one ``clk`` cycle between the start of the access phase and its completion, all 32 bits
        from that cycle. Which cycle is free.
    * - ``egr<e>_credit`` or ``rsp<c>_credit`` pulse in the cycle a flit or response is sent
-     - Both count, and the credit count is unchanged. The transfer used a credit received earlier, and the new one can be
-       used from the next cycle on ``rsp<c>`` and from the cycle after on ``egr<e>``. Transfers up to any cycle never exceed the pulses received before it.
+     - Both count, and the credit count is unchanged. The transfer used a credit received earlier. A pulse in cycle t
+       allows a response from cycle t+2 and an egress flit from cycle t+4. Transfers up to any cycle never exceed the
+       pulses received before it.
    * - ``ing<c>_credit`` pulse in the cycle the router sends a flit
      - Independent. The flit is taken, and the pulse is one more credit.
    * - acknowledgment in the cycle a response leaves
      - The response is not affected. The pulse is counted one cycle after it arrives and serves later tokens from then.
    * - acknowledgment from a cluster with nothing outstanding
-     - Ignored.
+     - Ignored, as given in Acknowledgments.
    * - ``rst_n`` during any transfer
      - See Resets.
    * - ``presetn`` during any transfer
@@ -528,13 +531,14 @@ own domain and needs its clock running. Neither port accepts a transfer while th
    * - end of ``rst_n``
      - Credit counts are 0, 128 ingress credits are returned from the fifth cycle after the synchronized reset ends,
        counters and ``STATUS`` hold their reset values, and the marker ordinals start again from 0. The ``clk`` copy of
-       ``CONTROL`` and ``AGE_LIMIT`` starts at the reset values and takes the APB registers' values before the first
-       operation can be granted.
+       ``CONTROL`` and ``AGE_LIMIT`` starts with every channel disabled, coalescing enabled and ``AGE_LIMIT`` 64, and
+       takes the APB registers' values before the first operation can be granted.
    * - APB access during ``rst_n``
      - ``CONTROL`` and ``AGE_LIMIT`` complete as usual. ``STATUS`` and the counters complete with ``apb_pslverr`` high and
-       read data 0, also when ``rst_n`` falls during the access. The ``pclk`` side sees the ``clk`` domain's reset two to
-       three ``pclk`` cycles late, so an access that starts in the first ``pclk`` cycle after ``rst_n`` rises completes
-       with the error, and one that starts four ``pclk`` cycles or more after it completes normally.
+       read data 0, also when ``rst_n`` falls during the access, except as given in Access timing. The ``pclk`` side
+       sees the ``clk`` domain's reset two to three ``pclk`` cycles late, so an access that starts in the first ``pclk``
+       cycle after ``rst_n`` rises completes with the error, one that starts four ``pclk`` cycles or more after it
+       completes normally, and one that starts in the second or third can complete either way.
    * - ``presetn`` low
      - ``apb_pready`` stays low and a transfer in progress is abandoned. ``CONTROL`` and ``AGE_LIMIT`` return to their
        reset values, and the ``clk`` side takes them at the latest five ``pclk`` cycles after the release. Traffic, the window,

@@ -216,7 +216,8 @@ carries exactly what the window compared:
 * the VMID is cleared when ``vmid_all`` is set, and the ASID when ``asid_all`` is set,
 * the address bits below the level are cleared (level 1 clears address bits 8:0, level 2 bits 17:0, level 3 bits 26:0,
   and level 4 all 44 bits),
-* the level becomes a 5-bit group mask, in which bit g is set when g is at least the level.
+* the level becomes a 5-bit group mask, in which bit g is set when g is at least the level, and which is empty at
+  level 4.
 
 The address field is compared in five groups.
 
@@ -247,9 +248,9 @@ The address field is compared in five groups.
    * - g4
      - 43:36
      - 55:48
-     - 0 to 4
+     - 0 to 3
 
-Level 4 has an empty group mask. For a sync, pre-decode keeps requester and transaction, and the scope fields are
+For a sync, pre-decode keeps requester and transaction, and the scope fields are
 don't-care.
 
 Decision
@@ -514,8 +515,8 @@ The control word (``COALESCE_EN``, ``INGRESS_EN`` and ``AGE_LIMIT``, 13 bits) cr
 synchronized acknowledge equals its request, the ``pclk`` side loads a holding register from the APB registers and
 toggles the request. Whenever the synchronized request differs from its acknowledge, the ``clk`` side copies the holding
 register into the ``clk`` copy and toggles the acknowledge. One round trip takes at most four ``pclk`` cycles, so the
-``clk`` copy takes a written value within five ``pclk`` cycles of the write. The ``clk`` copy's reset values equal the APB
-reset values.
+``clk`` copy takes a written value within five ``pclk`` cycles of the write. The ``clk`` copy's values after ``rst_n`` are given in
+Reset of the clk domain alone.
 
 A read of a ``clk``-side register toggles a read request with the register's index. The ``clk`` side copies the value into
 a holding register, which then stays stable while ``pclk`` samples it, and toggles its acknowledge. The ``pclk`` side
@@ -540,7 +541,7 @@ metastable sample. Operations that arrive before it wait in their FIFOs.
 
 APB transfers go on. An access to a ``pclk``-side register completes as usual. An access to a ``clk``-side register that
 starts while the ``pclk`` side sees the ``clk`` domain in reset, or during which the ``clk`` domain enters reset,
-completes with ``apb_pslverr`` set and read data 0 (DR-7, DR-16). The ``pclk`` side sees the ``clk`` domain's reset
+completes with ``apb_pslverr`` set and read data 0, except as given in *ICB interface*, Access timing (DR-7, DR-16). The ``pclk`` side sees the ``clk`` domain's reset
 through a synchronizer, two to three ``pclk`` cycles after the ``clk`` side.
 
 Reset of the pclk domain alone
@@ -585,9 +586,10 @@ reset.
      - 0 to 64, 7 bits
      - counts pulses from the first cycle out of reset, takes one credit for each response
 
-A pulse that would raise a count above 64 is a protocol error, which the ICB does not check. A credit that arrives in a
-cycle can be used from the next cycle on ``rsp<c>`` and from the cycle after on ``egr<e>``, whose pulses pass an input
-register for the same reason as the acknowledgments. A disabled ingress channel returns no credit beyond what its FIFO frees, so its
+A pulse that would raise a count above 64 is a protocol error, which the ICB does not check. A pulse in cycle t
+allows a response from cycle t+2 and an egress flit from cycle t+4, the latency of the counter and the output register,
+and on ``egr<e>`` also of the input register, which the pulses pass for the same reason as the acknowledgments, and of
+the queue read. A disabled ingress channel returns no credit beyond what its FIFO frees, so its
 sender runs out of credit once the FIFO is full.
 
 Registers
@@ -620,7 +622,7 @@ The event counters are 32 bits wide, wrap, and are cleared only by ``rst_n``.
 Fields, reset values and access are given in *ICB interface*, Registers. The control crossing runs continuously, so the
 ``clk`` copy follows the APB registers after a write and after a reset of either domain alone (DR-7). A counter read is
 copied on ``clk`` into a holding register in one cycle and cannot return bits of two values, and a read that meets a
-``clk`` reset completes with an error (DR-16).
+``clk`` reset completes with an error, except as given in *ICB interface*, Access timing (DR-16).
 
 Clock gating and idle power
 ---------------------------
@@ -1290,8 +1292,10 @@ While a sync is pending, the pick serves the oldest epoch's entries in every cyc
 leaves in every cycle until the marker is picked.
 
 A sync takes no entry and its marker takes one emission cycle, in which no entry leaves. The sync's own decision
-cycle allocates nothing, which balances that cycle, so a stream with no covered operation at a full window and one
-sync in 64 still keeps 1.0 accepted a cycle.
+cycle allocates nothing, which balances that cycle, so a stream with no covered operation at a full window and a sync
+as every 64th operation, evenly spaced, still keeps 1.0 accepted a cycle. A fourth sync waits at its head until the
+oldest pending marker has left, which with egress credit is at most ``WINDOW_DEPTH`` + 2 cycles after that marker's
+sync was decided, and nothing is granted while every enabled head holds such a sync.
 
 Verification
 ------------

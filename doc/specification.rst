@@ -250,8 +250,7 @@ The address field is compared in five groups.
      - 55:48
      - 0 to 3
 
-For a sync, pre-decode keeps requester and transaction, and the scope fields are
-don't-care.
+For a sync, pre-decode keeps requester and transaction, and the scope fields are don't-care.
 
 Decision
 --------
@@ -515,8 +514,8 @@ The control word (``COALESCE_EN``, ``INGRESS_EN`` and ``AGE_LIMIT``, 13 bits) cr
 synchronized acknowledge equals its request, the ``pclk`` side loads a holding register from the APB registers and
 toggles the request. Whenever the synchronized request differs from its acknowledge, the ``clk`` side copies the holding
 register into the ``clk`` copy and toggles the acknowledge. One round trip takes at most four ``pclk`` cycles, so the
-``clk`` copy takes a written value within five ``pclk`` cycles of the write. The ``clk`` copy's values after ``rst_n`` are given in
-Reset of the clk domain alone.
+``clk`` copy takes a written value within five ``pclk`` cycles of the write. The ``clk`` copy's values after ``rst_n``
+are given in Reset of the clk domain alone.
 
 A read of a ``clk``-side register toggles a read request with the register's index. The ``clk`` side copies the value into
 a holding register, which then stays stable while ``pclk`` samples it, and toggles its acknowledge. The ``pclk`` side
@@ -541,8 +540,9 @@ metastable sample. Operations that arrive before it wait in their FIFOs.
 
 APB transfers go on. An access to a ``pclk``-side register completes as usual. An access to a ``clk``-side register that
 starts while the ``pclk`` side sees the ``clk`` domain in reset, or during which the ``clk`` domain enters reset,
-completes with ``apb_pslverr`` set and read data 0, except as given in *ICB interface*, Access timing (DR-7, DR-16). The ``pclk`` side sees the ``clk`` domain's reset
-through a synchronizer, two to three ``pclk`` cycles after the ``clk`` side.
+completes with ``apb_pslverr`` set and read data 0, except as given in *ICB interface*, Access timing (DR-7, DR-16).
+The ``pclk`` side sees the ``clk`` domain's reset through a synchronizer, two to three ``pclk`` cycles after the ``clk``
+side.
 
 Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,9 +587,9 @@ reset.
      - counts pulses from the first cycle out of reset, takes one credit for each response
 
 A pulse that would raise a count above 64 is a protocol error, which the ICB does not check. A pulse in cycle t
-allows a response from cycle t+2 and an egress flit from cycle t+4, the latency of the counter and the output register,
-and on ``egr<e>`` also of the input register, which the pulses pass for the same reason as the acknowledgments, and of
-the queue read. A disabled ingress channel returns no credit beyond what its FIFO frees, so its
+allows a response from cycle t+2 and an egress flit from cycle t+4. A response waits for the counter and the output
+register. An egress flit also waits for the input register, which egress pulses pass for the same reason as the
+acknowledgments, and for the queue read. A disabled ingress channel returns no credit beyond what its FIFO frees, so its
 sender runs out of credit once the FIFO is full.
 
 Registers

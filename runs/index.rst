@@ -395,6 +395,28 @@ something follows the table.
      - 4 in the trunk pass
      - not reached
      - not reached
+   * - r38
+     - fce6ca3, clean checkout of 0e505f7 (release 1.1's build commit) on a new machine, 8 threads
+     - route stage, stopped in its fourth iteration by the session's stop; sign-off's structure check with the
+       unread-input waiver by bit passes on the trunk stage's database; repeats r32 in every stage figure read
+     - -75.48 (global route, estimate, as r32)
+     - not read
+     - +10.01 (global route, estimate, as r32)
+     - 0
+     - 1,156 after the route's third iteration, as r32
+     - not measured
+     - not counted
+   * - r39
+     - c95af86, clean checkout of aa2c2b5 through global route, then its trunk stage with the router's whole schedule
+       in the trunk pass (a trial, not in the flow)
+     - trunk stage, trunk pass stopped unfinished: 4 router violations from the 6th iteration to the 20th
+     - +0.10 (global route, estimate, as r37)
+     - 0
+     - +10.14 (global route, estimate, as r37)
+     - 0
+     - 4 in the trunk pass
+     - not reached
+     - not reached
 
 Records
 -------
@@ -436,6 +458,8 @@ Records
    r35-rsp3-spacing
    r36-clean-signoff
    r37-trunk-pads
+   r38-release-1.1-rebuild
+   r39-trunk-schedule
    release-1.0
    release-1.1
    rtl-freeze

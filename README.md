@@ -19,7 +19,8 @@ Release 1.2 is in progress and not signed off. It adds 43 islands of spare cells
 the synthesized netlist is without a load (c95af86). The islands have been judged through global route (run r33,
 runs/r33-spares-placement.rst). The release's first clean `make signoff` (r36, of 37b4859) stopped in the trunk stage,
 whose trunk pass left 9 router violations on M6 in the window (runs/r36-clean-signoff.rst). With pads of two nets kept
-168 nm apart on M6 the trunk pass ends with 4 (r37, runs/r37-trunk-pads.rst), so release 1.2 has no sign-off yet.
+168 nm apart on M6 the trunk pass ends with 4 (r37, runs/r37-trunk-pads.rst), and the router's later iterations did
+not clear them in a trial (r39, runs/r39-trunk-schedule.rst), so release 1.2 has no sign-off yet.
 
 ## Targets and results
 
@@ -90,7 +91,9 @@ draw were checked by `drc_windows`, the platform's deck on those grid cells, whi
 Open:
 
 - release 1.2: the trunk stage on the tree with the spare islands stops with router violations on M6 between trunk
-  nets in the window, 9 in r36 and 4 in r37 with the wider pad clearance, where r32's cleared at the fifth iteration; until it passes there is no clean `make
+  nets in the window, 9 in r36 and 4 in r37 with the wider pad clearance, where r32's cleared at the fifth iteration, and
+  the same 4 stood through the 20th iteration of the router's whole schedule in the trial r39, which the session's stop
+  then ended; until it passes there is no clean `make
   signoff`, `--record`, `--release`, `make handoff` or whole-die DRC for release 1.2, the specification's table of unit
   slacks gives release 1.1's figures, and the targets below stay those of r32;
 - tool: `signoff run --only drc --seed N` left 28 of the 247 windows undrawn in 66 draws on r32's build, 12 of the

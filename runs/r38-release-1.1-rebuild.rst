@@ -1,5 +1,5 @@
 r38: release 1.1's build commit rebuilt, and the unread-input waiver by bit
-========================================================================
+===========================================================================
 
 Sign-off's structure check fails on an input bit that the final netlist does not read unless an ``[[allow]]`` entry
 names it. Its entry for ``unread_input`` held the patterns ``apb_pwdata[1*]`` and ``apb_pwdata[2*]``, which also match

@@ -1,5 +1,5 @@
 r39: the trunk pass with the router's whole schedule, stopped unfinished
-=====================================================================
+========================================================================
 
 The trunk pass ends its detailed route at 20 iterations, and in r37 its four M6 markers stood from the 6th iteration
 on. The router's later iterations raise the cost of fixed shapes, which the pads are in that pass, and of markers, so

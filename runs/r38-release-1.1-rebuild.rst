@@ -10,7 +10,7 @@ e0e44b7), and no name can match bits 0 to 7 of ``apb_pwdata``.
 The build folders of earlier runs were not on this machine, so the newest routed build that ``make`` rebuilds from
 committed files, r32's, was built again: a clean checkout of 0e505f7 (release 1.1's build commit) with an empty build
 folder and an empty HOME, ``make final power-views THREADS=8``, started at 06:51. The session's stop ended it in the route stage's fourth
-iteration, at 12:40, so the build has no final database. Release 1.2's tree stops in the
+iteration, at about 12:35, so the build has no final database. Release 1.2's tree stops in the
 trunk stage (r36, r37), so it has no routed build.
 
 Repeat of r32

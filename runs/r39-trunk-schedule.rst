@@ -19,8 +19,8 @@ run r38's route.
 
 The trunk pass's violations, as the router reports them by iteration, were 692, 55, 34, 20, 20, 5, 4, 4, 4, 4, 4, 4, 4,
 5, 5, 4 and 4, the same as r37's, through the 20th iteration, about 10,000 s after the pass began (15 minutes of it
-with the run suspended while r38's route ran alone). The session's stop ended the run in the 21st iteration, at
-12:40, so the iterations from the 21st to the 64th were not seen.
+with the run suspended while r38's route ran alone). The session's stop ended the run in the 21st iteration, at about
+12:35, so the iterations from the 21st to the 64th were not seen.
 
 The markers were not read again, since r37 gives them for the same database. The trial shows that the router's
 iterations up to the 20th do not clear the four, so the trunk stage of release 1.2 still fails. Not yet tried: a

@@ -397,13 +397,13 @@ something follows the table.
      - not reached
    * - r38
      - fce6ca3, clean checkout of 0e505f7 (release 1.1's build commit) on a new machine, 8 threads
-     - route stage, stopped in its fourth iteration by the session's stop; sign-off's structure check with the
-       unread-input waiver by bit passes on the trunk stage's database; repeats r32 in every stage figure read
+     - final database and GDS, resumed after a stop in the route stage; sign-off's structure check with the
+       unread-input waiver by bit passes on the final database, whose odb and netlist are release 1.1's byte for byte
      - -75.48 (global route, estimate, as r32)
      - not read
-     - +10.01 (global route, estimate, as r32)
+     - +0.70 (FF, after the ECO, as r32)
      - 0
-     - 1,156 after the route's third iteration, as r32
+     - 0 from the router, as r32; the deck: see the record
      - not measured
      - not counted
    * - r39

@@ -9,9 +9,11 @@ e0e44b7), and no name can match bits 0 to 7 of ``apb_pwdata``.
 
 The build folders of earlier runs were not on this machine, so the newest routed build that ``make`` rebuilds from
 committed files, r32's, was built again: a clean checkout of 0e505f7 (release 1.1's build commit) with an empty build
-folder and an empty HOME, ``make final power-views THREADS=8``, started at 06:51. The session's stop ended it in the route stage's fourth
-iteration, at about 12:35, so the build has no final database. Release 1.2's tree stops in the
-trunk stage (r36, r37), so it has no routed build.
+folder and an empty HOME, ``make final power-views THREADS=8``, started at 06:51 on 2026-12-26. A session's stop ended
+it at about 12:35 in the route stage's fourth iteration. The next session ran the same command on the same build
+folder at 12:46: every stage up to the trunk stage was current by its content stamps, so the route stage ran again from
+its start, followed by the ECO, the final stage and the power views, which ended at 16:33. Release 1.2's tree stops in
+the trunk stage (r36, r37), so it has no routed build.
 
 Repeat of r32
 -------------
@@ -33,30 +35,49 @@ Repeat of r32
      - 0 violations after 906 s, 0 after 3,887 s
    * - route: router violations by iteration
      - 15,627, 1,889, 1,156, 32, 10, 10, 0
-     - 15,627, 1,889, 1,156, then stopped in the fourth iteration
-   * - ECO: cells guarded, cells swapped
-     - 431, 24
-     - not reached
+     - 15,627, 1,889, 1,156, 32, 10, 10, 0
+   * - route stage time
+     - 6,934 s
+     - 13,111 s
+   * - ECO: cells guarded, cells swapped; hold at FF after the swaps
+     - 431, 24; +0.70 ps
+     - 431, 24; +0.70 ps
+   * - final database and netlist, sha256
+     - release 1.1's hand-off list: icb.odb 7e58b234..., icb.v 90f7b17a...
+     - the same files, byte for byte
 
 This machine is slower than r32's: the trunk pass took 2.6 times as long, and a CI run and a trunk trial on another
-build shared it.
+build shared it; the route stage took 1.9 times as long, with a CI run sharing the machine for its first 15 minutes.
+The final database and the final netlist have the checksums that release 1.1's hand-off list gives for icb.odb and
+icb.v (runs/release-1.1.rst), so this build's final netlist is release 1.1's.
 
 Structure check
 ---------------
 
-``signoff run --only structure`` ran with the waiver of e0e44b7 on the trunk stage's database of this build, in the
-checkout of 0e505f7, from a copy of ``signoff/icb.toml`` that differs from the committed one only in ``files.odb``
-(``build/trunk/icb.odb`` in place of ``build/final/icb.odb``)::
+``signoff run signoff/icb.toml --only structure --out DIR`` ran with the waiver of e0e44b7 on the final database of
+this build (``build/final/icb.odb``, with the power views of ``make power-views``), in the checkout of 0e505f7 with
+the committed ``signoff/icb.toml`` of e0e44b7 in place of 0e505f7's. The two files differ only in the
+``unread_input`` entry. Sign-off 1.6d read ``build/final/icb.odb`` (sha256 7e58b234...), ``build/synth/icb.v``, the two
+register-file views and ``design.json``::
 
-   PASS  structure    7 of 7 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 37 s
            note: unread inputs that are listed: 26
    unread_input   0 unlisted unread inputs
    listed         0 [[allow]] names that match no finding
 
-Each of the 26 names matched an unread input and no other input is unread, so ``apb_pwdata[7:0]``,
-``apb_paddr[11:2]`` and every other input are read. The route stage keeps the trunk stage's netlist and the ECO
-only swaps thresholds, so the final netlist is expected to read the same, but the check has not run on a final
-netlist: the route did not finish before the session's stop. That run stays to be made.
+Each of the 26 names matched an unread input of the final netlist, and no other input is unread. So ``apb_pwdata[7:0]``,
+``apb_paddr[11:2]`` and every other input are read. The same check on the trunk stage's database of this build, with
+a copy of the file that differed only in ``files.odb``, had passed with the same items in 97 s.
 
-Not run on this build: the rest of sign-off, the own scripts and the views, since release 1.1's verdict stands on
-r32 and this run was made for the waiver alone.
+Not run on this build: the rest of sign-off, the own scripts and the hand-off views other than the GDS, since
+release 1.1's verdict stands on r32 and this run was made for the waiver alone.
+
+DRC seeds on sign-off 1.6d
+--------------------------
+
+The README's 'tool:' row (seeds leave windows of the die undrawn) was tried again on this build's GDS, whose layout is
+r32's: ``signoff run signoff/icb.toml --only drc`` on the default windows and with the 13 seeds of release 1.1
+(41, 8, 31, 17, 14, 25, 28, 18, 36, 13, 55, 59, 54), each with its own ``--out``, 14 runs at once from 16:35. Each
+run drew its windows as before, 50 of the 247 (the 9 runs that had written all their window files hold 50 each). The
+14 runs shared 15 cores, their decks were still running after 37 minutes, and the restart of the shell that held
+them ended them all, so no run gave a verdict and no window was mapped to the grid. The row stands as it was.

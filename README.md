@@ -75,7 +75,9 @@ modes at SS, TT and FF, and the SDC of each mode and corner, read back against t
 
 Sign-off: SIGNOFF PASS at `icb` from a clean checkout for release 1.0 (r22) and release 1.1 (r32), each with
 `--record` and `--release`; for release 1.1 with every own script passing: trunk_layers, padding, reserved_tracks,
-utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power. The trunk stage routes every trunk pin's via stack
+utilization, clock_skew, xprop, vt_mix, scan_shift and idle_power. Sign-off's waiver of unread inputs names each
+unread bit (e0e44b7), and the structure check passes with it on release 1.1's final netlist, rebuilt byte for byte
+in r38 (runs/r38-release-1.1-rebuild.rst). The trunk stage routes every trunk pin's via stack
 to a pad in its landing window and the trunk nets between their pads on M6 and M7 alone, along the global-route
 stage's tree, and stores them FIXED for the route stage; `trunk_layers` passes on its output and on r32's final
 database, with the trunk stage's list of nets equal to the nets it checks (466). Clock slew at TT is met since the
@@ -100,7 +102,8 @@ Open:
   19 over the ingress register-file column among them (`make drc-window-map`), so whole-die DRC cannot be reached by
   seeds; `drc_windows` stands in for those windows, judged against the rules that sign-off counts as stock on the
   same layout. Its bad case, a 10 nm M5 square planted in the corner cell 0 18, failed on M5.W.1 in 272 s on r32's
-  build; in the dense cell 6 8 its 30 um rerun was never seen to end;
+  build; in the dense cell 6 8 its 30 um rerun was never seen to end. Tried again on sign-off 1.6d with r32's layout
+  (r38): each run still draws 50 of the 247 windows, and the runs were ended before a verdict, so no map was made;
 - finding T-4: routing and the ECO took at most 13.74 ps of FF hold in r27 and r28 (median 0.67 ps). A 20 ps margin
   at global route (r29) left 20 FF hold misses on window entries' scan enables and cost 20.5 ps of setup, so the
   margin stays 10 ps. One hold repair on the routed extraction (r34, on r32's ECO database) put ten delay cells at the

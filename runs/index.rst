@@ -403,7 +403,7 @@ something follows the table.
      - not read
      - +0.70 (FF, after the ECO, as r32)
      - 0
-     - 0 from the router, as r32; the deck: see the record
+     - 0 from the router, as r32; sign-off 1.6d's deck passes in the default windows and 13 seeds
      - not measured
      - not counted
    * - r39

@@ -77,7 +77,17 @@ DRC seeds on sign-off 1.6d
 
 The README's 'tool:' row (seeds leave windows of the die undrawn) was tried again on this build's GDS, whose layout is
 r32's: ``signoff run signoff/icb.toml --only drc`` on the default windows and with the 13 seeds of release 1.1
-(41, 8, 31, 17, 14, 25, 28, 18, 36, 13, 55, 59, 54), each with its own ``--out``, 14 runs at once from 16:35. Each
-run drew its windows as before, 50 of the 247 (the 9 runs that had written all their window files hold 50 each). The
-14 runs shared 15 cores, their decks were still running after 37 minutes, and the restart of the shell that held
-them ended them all, so no run gave a verdict and no window was mapped to the grid. The row stands as it was.
+(41, 8, 31, 17, 14, 25, 28, 18, 36, 13, 55, 59, 54), each with its own ``--out``. A first attempt ran all 14 at once,
+and the restart of the shell that held them ended them after 37 minutes with no verdict. They then ran three or four
+at a time, from 17:26 to 18:24. Each drew 50 of the 247 windows, and each passed::
+
+   default, seeds 25, 41:                      PASS  drc  3 of 3 items passed, 688 to 698 s
+   seeds 8, 31, 17, 14, 28, 18, 36, 13, 55, 59, 54: PASS  drc  3 of 3 items passed, 837 to 1,007 s
+
+``scripts/drc_window_map.py`` on the 14 run folders::
+
+   drc_window_map: 14 draws, 700 windows, on a grid of 13 x 19 cells of 9.305 x 9.549 um
+   drc_window_map: 193 of 247 grid cells drawn, 54 never drawn
+
+This is release 1.1's figure for the same seeds on r32's layout (193 of 247), with 16 of the 54 undrawn cells in
+column 2. Sign-off 1.6d draws as before, so the row stands, and ``drc_windows`` still stands in for those cells.

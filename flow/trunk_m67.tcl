@@ -1,136 +1,17 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join $flow_dir .. scripts trunk_pads.tcl]
 source [file join $flow_dir trunk_procs.tcl]
 
 # The trunk stage's second session: the trunk nets alone on M6 and M7 between their pads, with
-# the stacks of the first session (flow/trunk.tcl) FIXED; then each trunk net's wiring becomes
-# its own FIXED wire and the pass's nets and terminals are removed.
+# the stacks of the first session (flow/trunk.tcl) FIXED. The result goes to pass_0.odb, with
+# its marker count in pass_last.txt; the repair rounds (flow/trunk_repair.tcl) and the merge
+# (flow/trunk_merge.tcl) take it from there.
 set stage_dir $build_dir/trunk
 set_thread_count $threads
 read_kit SS
+file delete {*}[glob -nocomplain $stage_dir/pass_*.odb] $stage_dir/pass_last.txt
 read_db $stage_dir/stacks.odb
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set m5 [$tech findLayer M5]
-set m6 [$tech findLayer M6]
 
-# the trunk nets of the first session's list; their pins hang on the stack nets until the merge
-set list [open $stage_dir/trunk_nets.txt]
-set trunk_nets {}
-foreach name [split [string trim [read $list]] "\n"] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "trunk: listed trunk net $name missing"
-  }
-  lappend trunk_nets $net
-}
-close $list
-set guide_file [open $stage_dir/guides.txt]
-set guide_count [llength [split [string trim [read $guide_file]] "\n"]]
-close $guide_file
-
-# the pass's nets from their names: stack net and terminal trunk_stack_N, pad terminal trunk_pad_N
-set stacks {}
-foreach net [$block getNets] {
-  if {![regexp {^trunk_stack_(\d+)$} [$net getName] -> serial]} {
-    continue
-  }
-  set iterms [$net getITerms]
-  set stack_term [$block findBTerm "trunk_stack_$serial"]
-  set pad_term [$block findBTerm "trunk_pad_$serial"]
-  if {[llength $iterms] != 1 || $stack_term eq "NULL" || $pad_term eq "NULL"} {
-    error "trunk: stack net [$net getName] lacks its pin or terminals"
-  }
-  set box [[lindex [$pad_term getBPins] 0] getBBox]
-  lappend stacks [list [$pad_term getNet] [lindex $iterms 0] $net $stack_term $pad_term \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-puts "trunk: [llength $stacks] stacks read back"
-
-set trunk_layers M6-M7
-set markers 0
-set_routing_layers -signal $trunk_layers
-incr markers [route_pass trunk]
-set_routing_layers -signal $signal_layers
-
-# Each trunk net's wiring becomes one FIXED wire: the pass's M6 and M7 wiring, a VIA56 with its
-# M5 and M6 pad at each pad, and each pin's stack; the pins go back to the trunk net and the
-# pass's nets and terminals are removed.
-set via56 [$tech findVia VIA56]
-foreach stack $stacks {
-  lassign $stack net iterm
-  $iterm disconnect
-  $iterm connect $net
-  lappend stacks_of([$net getName]) $stack
-}
-set unrouted {}
-foreach net $trunk_nets {
-  set name [$net getName]
-  set holder [odb::dbNet_create $block "${name}__trunk"]
-  set wire [odb::dbWire_create $holder]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  if {[$net getWire] ne "NULL"} {
-    copy_wire_paths [$net getWire] $encoder FIXED
-  } elseif {[llength [$net getBTerms]] + [llength [$net getITerms]] > 1} {
-    lappend unrouted $name
-  }
-  foreach stack $stacks_of($name) {
-    lassign $stack net iterm stack_net stack_term pad_term x y
-    $encoder newPath $m5 FIXED
-    $encoder addPoint $x [expr {$y - $pad_m5_half_y + $pad_m5_half_x}]
-    $encoder addPoint $x [expr {$y + $pad_m5_half_y - $pad_m5_half_x}]
-    $encoder newPath $m6 FIXED
-    $encoder addPoint [expr {$x - $pad_m6_half_x + $pad_m6_half_y}] $y
-    $encoder addPoint [expr {$x + $pad_m6_half_x - $pad_m6_half_y}] $y
-    $encoder newPath $m5 FIXED
-    $encoder addPoint $x $y
-    $encoder addTechVia $via56
-    copy_wire_paths [$stack_net getWire] $encoder FIXED
-  }
-  $encoder end
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set shapes [wire_shapes $wire]
-  [odb::dbWire_create $net] append $wire
-  odb::dbNet_destroy $holder
-  if {[wire_shapes [$net getWire]] ne $shapes} {
-    error "trunk: net $name: wire differs after the copy"
-  }
-  foreach stack $stacks_of($name) {
-    lassign $stack net iterm stack_net stack_term pad_term
-    odb::dbBTerm_destroy $pad_term
-    odb::dbBTerm_destroy $stack_term
-    odb::dbNet_destroy $stack_net
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "trunk: [llength $unrouted] trunk nets not routed: [lrange $unrouted 0 9]"
-}
-
-# every net's guides as the global route left them
-foreach net [$block getNets] {
-  $net clearGuides
-}
-set guide_file [open $stage_dir/guides.txt]
-set restored 0
-while {[gets $guide_file line] >= 0} {
-  lassign $line name layer_name via_name x0 y0 x1 y1 congested to_term jumper
-  set via_layer [expr {$via_name eq "-" ? "NULL" : [$tech findLayer $via_name]}]
-  set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer_name] $via_layer \
-    [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-  $guide setIsConnectedToTerm $to_term
-  $guide setIsJumper $jumper
-  incr restored
-}
-close $guide_file
-if {$restored != $guide_count} {
-  error "trunk: $restored guides restored of $guide_count"
-}
-puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks, $restored guides restored"
-if {$markers > 0} {
-  write_db $stage_dir/${design}_violations.odb
-  error "trunk: $markers router violations in the trunk pass, database in $stage_dir/${design}_violations.odb"
-}
-write_stage trunk
+set_routing_layers -signal M6-M7
+set markers [route_pass trunk]
+write_db $stage_dir/pass_0.odb
+write_pass_last $stage_dir 0 $markers trunk

@@ -1,4 +1,4 @@
-# Procedures of the trunk stage's two sessions (flow/trunk.tcl and flow/trunk_m67.tcl).
+# Procedures of the trunk stage's sessions (flow/trunk.tcl, trunk_m67.tcl, trunk_repair.tcl and trunk_merge.tcl).
 
 # Appends every path of a wire to an encoder, with the given wire type. The decoder returns a
 # patch rectangle's offsets only by reference, so they are read from the raw wire. Pin
@@ -118,4 +118,132 @@ proc fix_net_wire {net} {
   if {[wire_shapes [$net getWire]] ne $before} {
     error "trunk: net [$net getName]: wire differs after the copy"
   }
+}
+
+# The markers of a router report: {type layer x0 y0 x1 y1 sources} each, with the box in
+# database units and the sources as the report names them (net:NAME, bterm:NAME and so on).
+proc read_markers {report_file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set report [open $report_file]
+  set markers {}
+  set type ""
+  set sources {}
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.*\S)\s*$} $line -> value]} {
+      set type $value
+      set sources {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> value]} {
+      set sources [regexp -all -inline {\S+} $value]
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      if {$type eq ""} {
+        error "trunk: marker box without a violation type in $report_file: $line"
+      }
+      lappend markers [list $type $layer {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}] $sources]
+      set type ""
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*comment:} $line]} {
+      error "trunk: line not understood in $report_file: $line"
+    }
+  }
+  close $report
+  if {$type ne ""} {
+    error "trunk: violation $type without a box in $report_file"
+  }
+  return $markers
+}
+
+# The net that a marker's source names: a net, or the net of a block terminal (a pad's
+# terminal trunk_pad_N is on its trunk net) or of an instance pin; "" for other sources.
+proc marker_source_net {block source} {
+  if {![regexp {^(\w+):(.*)$} $source -> kind name]} {
+    error "trunk: marker source not understood: $source"
+  }
+  switch $kind {
+    net {
+      set net [$block findNet $name]
+    }
+    bterm {
+      set term [$block findBTerm $name]
+      set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    }
+    iterm {
+      set term [$block findITerm $name]
+      set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    }
+    default {
+      return ""
+    }
+  }
+  if {$net eq "NULL"} {
+    error "trunk: marker source $source names nothing in the database"
+  }
+  return $net
+}
+
+# 1 when a wire has a shape on one of the layers within reach (dbu) of the box
+proc wire_near {wire layers x0 y0 x1 y1 reach} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set s [$path_shape cget -shape]
+      set layer [expr {[$s isVia] ? "" : [[$s getTechLayer] getName]}]
+      if {$layer ni $layers} {
+        continue
+      }
+      if {[$s xMin] <= $x1 + $reach && [$s xMax] >= $x0 - $reach
+          && [$s yMin] <= $y1 + $reach && [$s yMax] >= $y0 - $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The routing cells (gcells) of the global-route grid around a box, rings cells on each side:
+# {x0 y0 x1 y1} each.
+proc cells_around {block x0 y0 x1 y1 rings} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "trunk: the database has no routing-cell grid"
+  }
+  set die [$block getDieArea]
+  set edges_x [concat [$grid getGridX] [$die xMax]]
+  set edges_y [concat [$grid getGridY] [$die yMax]]
+  set i0 [expr {max([lsearch -sorted -integer -bisect $edges_x $x0] - $rings, 0)}]
+  set i1 [expr {min([lsearch -sorted -integer -bisect $edges_x $x1] + $rings, [llength $edges_x] - 2)}]
+  set j0 [expr {max([lsearch -sorted -integer -bisect $edges_y $y0] - $rings, 0)}]
+  set j1 [expr {min([lsearch -sorted -integer -bisect $edges_y $y1] + $rings, [llength $edges_y] - 2)}]
+  set cells {}
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} {
+      lappend cells [list [lindex $edges_x $i] [lindex $edges_y $j] \
+        [lindex $edges_x [expr {$i + 1}]] [lindex $edges_y [expr {$j + 1}]]]
+    }
+  }
+  return $cells
+}
+
+# The last pass of the trunk stage: its round (0 for the trunk pass, N for repair round N), its
+# router violation count and its name, in pass_last.txt beside pass_ROUND.odb.
+proc write_pass_last {stage_dir round markers pass} {
+  set file [open $stage_dir/pass_last.txt w]
+  puts $file [list $round $markers $pass]
+  close $file
+}
+
+proc read_pass_last {stage_dir} {
+  if {![file exists $stage_dir/pass_last.txt]} {
+    error "trunk: $stage_dir/pass_last.txt missing"
+  }
+  set file [open $stage_dir/pass_last.txt]
+  set line [string trim [read $file]]
+  close $file
+  if {![regexp {^(\d+) (\d+) (\w+)$} $line -> round markers pass]
+      || ![file exists $stage_dir/pass_$round.odb]} {
+    error "trunk: pass_last.txt not understood, or its database missing: $line"
+  }
+  return [list $round $markers $pass]
 }

@@ -42,7 +42,8 @@ foreach net [$block getNets] {
   if {[llength $iterms] != 1 || $stack_term eq "NULL" || $pad_term eq "NULL"} {
     error "trunk: stack net [$net getName] lacks its pin or terminals"
   }
-  set box [[lindex [$pad_term getBPins] 0] getBBox]
+  # the pad's centre is the stack terminal's: the pad's pin may hold an M7 access piece too
+  set box [[lindex [$stack_term getBPins] 0] getBBox]
   lappend stacks [list [$pad_term getNet] [lindex $iterms 0] $net $stack_term $pad_term \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -52,6 +53,9 @@ puts "trunk: [llength $stacks] stacks read back"
 # M5 and M6 pad at each pad, and each pin's stack; the pins go back to the trunk net and the
 # pass's nets and terminals are removed.
 set via56 [$tech findVia VIA56]
+set via67 [$tech findVia VIA67]
+set m7 [$tech findLayer M7]
+set access_vias 0
 foreach stack $stacks {
   lassign $stack net iterm
   $iterm disconnect
@@ -81,6 +85,15 @@ foreach net $trunk_nets {
     $encoder newPath $m5 FIXED
     $encoder addPoint $x $y
     $encoder addTechVia $via56
+    # a VIA67 at the M7 access piece that a repair round gave the pad (flow/trunk_repair.tcl)
+    foreach box [[lindex [$pad_term getBPins] 0] getBoxes] {
+      if {[$box getTechLayer] eq $m7} {
+        $encoder newPath $m6 FIXED
+        $encoder addPoint [expr {([$box xMin] + [$box xMax]) / 2}] $y
+        $encoder addTechVia $via67
+        incr access_vias
+      }
+    }
     copy_wire_paths [$stack_net getWire] $encoder FIXED
   }
   $encoder end
@@ -123,7 +136,7 @@ close $guide_file
 if {$restored != $guide_count} {
   error "trunk: $restored guides restored of $guide_count"
 }
-puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks, $restored guides restored"
+puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks and $access_vias VIA67s at M7 access pieces, $restored guides restored"
 if {$markers > 0} {
   write_db $stage_dir/${design}_violations.odb
   error "trunk: $markers router violations after the $pass pass, database in $stage_dir/${design}_violations.odb"

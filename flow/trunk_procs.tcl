@@ -247,3 +247,202 @@ proc read_pass_last {stage_dir} {
   }
   return [list $round $markers $pass]
 }
+
+# The shapes of a layer that a new shape must keep clear of: supply wiring, obstructions of the
+# block and its macros, and the wiring of every net but the given ones: {x0 y0 x1 y1} each. Block
+# terminals are in layer_pins.
+proc layer_shapes {block layer except} {
+  set skip [dict create]
+  foreach net $except {
+    dict set skip [$net getName] 1
+  }
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            if {[$sbox getTechLayer] eq $layer} {
+              lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+            continue
+          }
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              lappend shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        }
+      }
+      continue
+    }
+    if {[dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set s [$path_shape cget -shape]
+        if {[$s isVia]} {
+          foreach box [[$s getTechVia] getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              set x [expr {([$s xMin] + [$s xMax]) / 2}]
+              set y [expr {([$s yMin] + [$s yMax]) / 2}]
+              lappend shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[$s getTechLayer] eq $layer} {
+          lappend shapes [list [$s xMin] [$s yMin] [$s xMax] [$s yMax]]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach box [[$inst getMaster] getObstructions] {
+      if {[$box getTechLayer] eq $layer} {
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The block terminals' boxes on a layer: {net_name x0 y0 x1 y1} each.
+proc layer_pins {block layer} {
+  set pins {}
+  foreach term [$block getBTerms] {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend pins [list [[$term getNet] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# 1 when a box comes within the spacing of a shape of the list
+proc box_clear {x0 y0 x1 y1 spacing shapes} {
+  foreach shape $shapes {
+    lassign $shape a b c d
+    if {$a < $x1 + $spacing && $c > $x0 - $spacing && $b < $y1 + $spacing && $d > $y0 - $spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# M7 access pieces on the pads (block terminals trunk_pad_N) of a list of trunk nets. The router
+# reaches a block terminal only along its own layer, so an M6 pad is entered along its track. Where
+# an M7 track crosses the pad and a VIA67 there keeps each net's spacing on M6 and M7 (the tree's
+# double spacing) to every other shape, the pad's pin gets the VIA67's M7 enclosure, and its M6
+# enclosure where that reaches past the pad, so that the trunk can drop onto the pad from M7. The
+# nearest such track to the pad's centre is taken; the merge draws the VIA67 at each M7 piece.
+# Returns {pieces pads}.
+proc pad_access_pieces {block nets} {
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  foreach box [[$tech findVia VIA67] getBoxes] {
+    if {[$box getTechLayer] eq $m6} {
+      set enc6 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[$box getTechLayer] eq $m7} {
+      set enc7 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set shapes7 [layer_shapes $block $m7 $nets]
+  set shapes6 [layer_shapes $block $m6 $nets]
+  set pins7 [layer_pins $block $m7]
+  set pins6 [layer_pins $block $m6]
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  set pieces 0
+  set pads 0
+  set added7 {}
+  set added6 {}
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    foreach layer {m6 m7} {
+      set spacing($layer) [[set $layer] getSpacing]
+      if {$rule ne "NULL" && [$rule getLayerRule [set $layer]] ne "NULL"} {
+        set spacing($layer) [expr {max($spacing($layer), [[$rule getLayerRule [set $layer]] getSpacing])}]
+      }
+    }
+    # the other nets' terminals
+    set name [$net getName]
+    set others7 [lmap pin [lsearch -all -inline -not -exact -index 0 $pins7 $name] {lrange $pin 1 4}]
+    set others6 [lmap pin [lsearch -all -inline -not -exact -index 0 $pins6 $name] {lrange $pin 1 4}]
+    foreach term [$net getBTerms] {
+      if {![string match trunk_pad_* [$term getName]]} {
+        continue
+      }
+      incr pads
+      set bpin [lindex [$term getBPins] 0]
+      set boxes [$bpin getBoxes]
+      if {[llength $boxes] > 1} {
+        incr pieces
+        continue
+      }
+      set pad [lindex $boxes 0]
+      if {[$pad getTechLayer] ne $m6} {
+        error "trunk: pad [$term getName] is not on M6"
+      }
+      set px0 [$pad xMin]
+      set px1 [$pad xMax]
+      set y [expr {([$pad yMin] + [$pad yMax]) / 2}]
+      set xc [expr {($px0 + $px1) / 2}]
+      set candidates {}
+      foreach x $tracks {
+        if {$x >= $px0 && $x <= $px1} {
+          lappend candidates [list [expr {abs($x - $xc)}] $x]
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        set x [lindex $candidate 1]
+        lassign $enc7 a b c d
+        set piece7 [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+        lassign $enc6 a b c d
+        set piece6 [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+        if {![box_clear {*}$piece7 $spacing(m7) [concat $shapes7 $others7 $added7]]} {
+          continue
+        }
+        set sticks_out [expr {[lindex $piece6 0] < $px0 || [lindex $piece6 2] > $px1}]
+        if {$sticks_out && ![box_clear {*}$piece6 $spacing(m6) [concat $shapes6 $others6 $added6]]} {
+          continue
+        }
+        odb::dbBox_create $bpin $m7 {*}$piece7
+        lappend added7 $piece7
+        if {$sticks_out} {
+          odb::dbBox_create $bpin $m6 {*}$piece6
+          lappend added6 $piece6
+        }
+        incr pieces
+        break
+      }
+    }
+  }
+  return [list $pieces $pads]
+}

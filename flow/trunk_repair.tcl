@@ -2,22 +2,25 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir trunk_procs.tcl]
 
 # A repair round of the trunk stage, in a session of its own (REPAIR_ROUND=N, 1 to 3), run only
-# while the last pass left router violations. The trunk pass stops at 20 iterations, and in runs
-# r37 and r39 its last four markers, each between a pad and another trunk net's wire on M6,
-# stood from the sixth iteration to the twentieth: the router's repair iterations rip up only
-# around a marker and kept laying the wire back beside the pad. A round takes off the whole
-# wiring of the trunk nets that the markers name, and from the second round on also of every
-# trunk net with an M6 or M7 shape within 0.5 um (second round) or 1 um (third) of a marker, and
-# routes them again with the other trunk nets in place. From the second round on, each net taken
-# off also gets M6 and M7 guides on the routing cells around its markers, one cell on each side,
-# so that it can leave the cell where it met the other net. A net's wiring stays on M6 and M7
-# within its guides; the extra guides last only for the round, since the merge puts back the
-# global route's guides. The stacks stay FIXED. The router's layer range is taken once a
-# session, so each round is a session of its own.
+# while the last pass left router violations. The router gives a block terminal, and so each
+# pad, access only along its own layer: a trunk net reaches its M6 pad along the pad's track and
+# climbs to M7 where the track meets a free M7 track. Where that run passes beside another
+# net's pad, or M7 straps push it past one, the double spacing on M6 is broken, and in runs r37,
+# r39 and r40 the router's repair iterations laid the same run back from the sixth iteration to
+# the twentieth. A round therefore takes off the whole wiring of the trunk nets that the markers
+# name and of every trunk net with an M6 or M7 shape within reach of a marker (0.5 um, then 1 um,
+# then 2 um), gives each pad of those nets an M7 access piece where an M7 track crosses the pad
+# with the double spacing to the M7 straps (the VIA67's M7 enclosure, with its M6 enclosure
+# added to the pad where it reaches past it; the merge draws the VIA67 there), opens the routing
+# cells around each of its markers on M6 and M7 (one cell on each side, two in the third round),
+# and routes those nets again with the other trunk nets in place. A net's wiring stays on M6 and
+# M7; the extra guides last only for the round, since the merge puts back the global route's
+# guides. The stacks stay FIXED. The router takes its layer range once a session, so each round
+# is a session of its own.
 set stage_dir $build_dir/trunk
 set round $::env(REPAIR_ROUND)
-set reaches {1 0 2 500 3 1000}
-set rings {1 0 2 1 3 1}
+set reaches {1 500 2 1000 3 2000}
+set rings {1 1 2 1 3 2}
 if {![dict exists $reaches $round]} {
   error "trunk: repair round $round unknown"
 }
@@ -105,7 +108,10 @@ dict for {name boxes} $taken {
     incr guides_added 2
   }
 }
-puts "trunk: repair round $round: wiring of [dict size $taken] trunk nets taken off, $guides_added guides added, markers of the $pass pass within [expr {$reach / 1000.0}] um"
+
+# M7 access pieces on the pads of the nets taken off
+set access [pad_access_pieces $block [lmap name [dict keys $taken] {dict get $trunk_names $name}]]
+puts "trunk: repair round $round: wiring of [dict size $taken] trunk nets taken off, $guides_added guides added, [lindex $access 0] of their [lindex $access 1] pads given an M7 access piece, markers of the $pass pass within [expr {$reach / 1000.0}] um"
 
 set_routing_layers -signal M6-M7
 set pass trunk_repair$round

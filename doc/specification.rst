@@ -802,21 +802,20 @@ session), each trunk net's guides are the routing cells that its guides from the
 M6 and M7, and the cells of each pad and its pin. The trunk then follows the tree that the global-route stage timed
 and repaired: with a global route of its own between the pads, the trunk joined the loads of one net in another
 order and moved the ingress port registers' clock late (runs r24 and r25), and the global-route stage's own guides
-run partly on M5 where M7 is short, which the footprint on both layers moves to M7. The pass stops at 20 iterations.
-Where it leaves router violations, up to three repair rounds follow, each in a session of its own: a round takes off
-the whole wiring of the trunk nets that the markers name, in the second round also of every trunk net with an M6 or
-M7 shape within 0.5 um of a marker and in the third within 1 um, and routes them again on M6 and M7 with the other
-trunk nets in place; from the second round on, each net taken off may also use the routing cells around its markers,
-one on each side, for that round only. The router's own repair iterations rip up only around a marker, and in runs
-r37 and r39 laid the same wire back beside the same pad from the sixth iteration to the twentieth. Each trunk net's
+run partly on M5 where M7 is short, which the footprint on both layers moves to M7. The pass stops at 20 iterations. The router
+enters a block terminal only along its own layer, so a trunk net reaches each M6 pad along the pad's track and climbs
+to M7 where an M7 track is free with the double spacing; where that run passes beside another net's pad, or M7
+straps push it past one, the double spacing on M6 can be broken, and the router's later iterations do not move such a
+run (runs r37, r39 and r40). Each trunk net's
 wiring then becomes one FIXED wire of its own: the pass's M6 and M7 wiring, each pad's VIA56 with its M5 and M6 pieces, and each
 pin's stack; the pins go back to their trunk net, the pass's nets and terminals are removed, and every net's guides
 are restored as the global route left them. The detailed router keeps FIXED wiring, so the route stage routes every
 other net around the trunk; it holds them off the trunk's shapes by the spacing rules but not out of the end-of-line
 keep-out in front of their M5 ends (run r26), so for the route each end of a trunk net's vertical M5 shape gets an
-obstruction over the kit's M5 keep-out (48 nm forward, 24.25 nm to each side), removed after. The stage fails on any router violation left by the stacks pass or by the last of the trunk pass and its repair
-rounds, and on any exception of
-``trunk_layers`` on its output. The tree's double spacing, the tree builder's rule on the root net of each branch,
+obstruction over the kit's M5 keep-out (48 nm forward, 24.25 nm to each side), removed after. The stage fails on any router violation left by the stacks pass. Router violations left by the trunk pass stay in
+the database, listed in the pass's report, and ``trunk_layers`` runs on the stage's output with its report beside
+it; in both cases the flow goes on, so that it reaches sign-off, where the own checks ``trunk_routing`` and
+``trunk_layers`` fail on them with each marker and each exception named. The tree's double spacing, the tree builder's rule on the root net of each branch,
 is kept on M6 and M7; on M2 to M5 the stage sets it to the layers' own width and spacing, since a trunk net has only
 its stacks there, each within 0.2 um of its pin, and double spacing would leave no pad beside a strap.
 
@@ -1335,6 +1334,10 @@ missing input or a line it cannot read, and has a bad input under tests/cases th
      - every shape of a trunk net below M6 lies within 0.2 um of one of the net's own pins, the landing of a via
        stack, and none lies above M7; the trunk stage's list of nets equals the trunk nets found
      - routed database and the trunk stage's list
+   * - ``trunk_routing``
+     - the trunk stage's trunk pass left no router violation, and its report holds as many markers as the pass
+       counted; each marker is named
+     - the trunk stage's pass_last.txt and router reports
    * - ``trunk_landing``
      - every trunk pin's 0.2 um window holds a free pad site (Clocking) and the pad assignment gives every trunk pin
        a pad

@@ -212,7 +212,8 @@ foreach stack $stacks {
 }
 
 # Two passes, each capped at 20 iterations (the count of run r24's first single pass stood
-# still from the fifth iteration on); any violation left fails the stage. First the stacks alone
+# still from the fifth iteration on). A violation left by this one fails the stage; those left by
+# the trunk pass and its repair rounds are listed and fail trunk_routing. First the stacks alone
 # on the signal layers, from each pin to its M5 pad, with the trunk nets' M6 pads in place.
 foreach net [$block getNets] {
   if {![dict exists $stack_names [$net getName]]} {

@@ -3,8 +3,7 @@ source [file join $flow_dir trunk_procs.tcl]
 
 # The trunk stage's second session: the trunk nets alone on M6 and M7 between their pads, with
 # the stacks of the first session (flow/trunk.tcl) FIXED. The result goes to pass_0.odb, with
-# its marker count in pass_last.txt; the repair rounds (flow/trunk_repair.tcl) and the merge
-# (flow/trunk_merge.tcl) take it from there.
+# its marker count in pass_last.txt, for the merge (flow/trunk_merge.tcl) and trunk_routing.
 set stage_dir $build_dir/trunk
 set_thread_count $threads
 read_kit SS

@@ -2,9 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir .. scripts trunk_pads.tcl]
 source [file join $flow_dir trunk_procs.tcl]
 
-# The trunk stage's last session: the database of the last pass (the trunk pass or its last
-# repair round, pass_last.txt), in which each trunk net's wiring becomes its own FIXED wire and
-# the pass's nets and terminals are removed. Any router violation left fails the stage.
+# The trunk stage's last session: the database of the trunk pass (pass_last.txt), in which each
+# trunk net's wiring becomes its own FIXED wire and the pass's nets and terminals are removed.
 set stage_dir $build_dir/trunk
 set_thread_count $threads
 read_kit SS
@@ -42,8 +41,7 @@ foreach net [$block getNets] {
   if {[llength $iterms] != 1 || $stack_term eq "NULL" || $pad_term eq "NULL"} {
     error "trunk: stack net [$net getName] lacks its pin or terminals"
   }
-  # the pad's centre is the stack terminal's: the pad's pin may hold an M7 access piece too
-  set box [[lindex [$stack_term getBPins] 0] getBBox]
+  set box [[lindex [$pad_term getBPins] 0] getBBox]
   lappend stacks [list [$pad_term getNet] [lindex $iterms 0] $net $stack_term $pad_term \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -53,9 +51,6 @@ puts "trunk: [llength $stacks] stacks read back"
 # M5 and M6 pad at each pad, and each pin's stack; the pins go back to the trunk net and the
 # pass's nets and terminals are removed.
 set via56 [$tech findVia VIA56]
-set via67 [$tech findVia VIA67]
-set m7 [$tech findLayer M7]
-set access_vias 0
 foreach stack $stacks {
   lassign $stack net iterm
   $iterm disconnect
@@ -85,15 +80,6 @@ foreach net $trunk_nets {
     $encoder newPath $m5 FIXED
     $encoder addPoint $x $y
     $encoder addTechVia $via56
-    # a VIA67 at the M7 access piece that a repair round gave the pad (flow/trunk_repair.tcl)
-    foreach box [[lindex [$pad_term getBPins] 0] getBoxes] {
-      if {[$box getTechLayer] eq $m7} {
-        $encoder newPath $m6 FIXED
-        $encoder addPoint [expr {([$box xMin] + [$box xMax]) / 2}] $y
-        $encoder addTechVia $via67
-        incr access_vias
-      }
-    }
     copy_wire_paths [$stack_net getWire] $encoder FIXED
   }
   $encoder end
@@ -136,9 +122,12 @@ close $guide_file
 if {$restored != $guide_count} {
   error "trunk: $restored guides restored of $guide_count"
 }
-puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks and $access_vias VIA67s at M7 access pieces, $restored guides restored"
+puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks, $restored guides restored"
+# Router violations that the last pass left stay in the database, listed in its report, and the
+# stage goes on, so that the flow reaches sign-off; the own check trunk_routing fails on them.
 if {$markers > 0} {
-  write_db $stage_dir/${design}_violations.odb
-  error "trunk: $markers router violations after the $pass pass, database in $stage_dir/${design}_violations.odb"
+  puts "trunk: $markers router violations left after the $pass pass, listed in $stage_dir/reports/drc_$pass.rpt; trunk_routing fails on them"
+} else {
+  puts "trunk: no router violation left after the $pass pass"
 }
 write_stage trunk

@@ -1,7 +1,7 @@
 .PHONY: trunk-layers padding reserved-tracks utilization clock-skew
 .PHONY: check-trunk-layers-bad check-padding-bad check-reserved-tracks-bad check-reserved-tracks-abstract-bad
 .PHONY: check-utilization-bad check-clock-skew-bad trunk-landing check-trunk-landing-bad check-trunk-layers-list-bad
-.PHONY: spare-check check-spare-check-bad
+.PHONY: spare-check check-spare-check-bad trunk-routing check-trunk-routing-bad
 .PHONY: drc-windows check-drc-windows-bad drc-window-map check-drc-window-map-bad
 
 LAYOUT_DB ?= $(BUILD)/final/icb.odb
@@ -60,6 +60,12 @@ utilization:
 spare-check:
 	@$(call layout_check,spare_check,$(LAYOUT_DB),,spare_check,$(CHECK_REPORTS))
 
+# the trunk stage's last pass left no router violation (the stage lists them and goes on)
+TRUNK_DIR ?= $(BUILD)/trunk
+
+trunk-routing:
+	@python3 scripts/trunk_routing.py $(TRUNK_DIR) $(CHECK_REPORTS)
+
 # one corner a session, both always run
 clock-skew:
 	@{ $(call layout_check,clock_skew,$(CLOCK_DB),CORNER=SS,clock_skew_SS,$(CHECK_REPORTS)); }; slow=$$?; \
@@ -94,6 +100,19 @@ check-spare-check-bad:
 
 check-clock-skew-bad:
 	$(call bad_case,clock_skew,clock_skew_early,$(CLOCK_DB),CORNER=SS,clock_skew_SS)
+
+# a last pass with one marker, and a report that holds more markers than its pass counted
+check-trunk-routing-bad:
+	@for case in trunk_routing_marker trunk_routing_count; do \
+	  mkdir -p $(CHECK_BAD)/$$case; \
+	  ! python3 scripts/trunk_routing.py tests/cases/$$case $(CHECK_BAD)/$$case > $(CHECK_BAD)/$$case/check.log 2>&1 \
+	    || { cat $(CHECK_BAD)/$$case/check.log; echo "check-trunk-routing-bad: $$case passed"; exit 1; }; \
+	  tail -n 1 $(CHECK_BAD)/$$case/check.log | grep -q '^trunk_routing: FAIL' \
+	    || { cat $(CHECK_BAD)/$$case/check.log; echo "check-trunk-routing-bad: $$case gave no verdict"; exit 1; }; \
+	  grep -qF 'Metal Spacing at (89.8800 41.1200) (89.9630 41.1520) on M6' $(CHECK_BAD)/$$case/check.log \
+	    || { echo "check-trunk-routing-bad: $$case does not list its marker"; exit 1; }; \
+	  echo "$$case: failed as expected: $$(tail -n 1 $(CHECK_BAD)/$$case/check.log)"; \
+	done
 
 DRC_GDS ?= $(BUILD)/final/icb.gds
 

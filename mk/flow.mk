@@ -13,7 +13,7 @@ STITCH_INPUTS = flow/stitch.tcl flow/chains.tcl $(PLACE_INPUTS)
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl $(STITCH_INPUTS)
 LEAVES_INPUTS = flow/leaves.tcl $(CTS_INPUTS)
 GRT_INPUTS = flow/grt.tcl flow/landing.tcl scripts/trunk_nets.tcl scripts/trunk_pads.tcl scripts/trunk_landing.tcl $(LEAVES_INPUTS)
-TRUNK_INPUTS = flow/trunk.tcl flow/trunk_m67.tcl flow/trunk_repair.tcl flow/trunk_merge.tcl flow/trunk_procs.tcl scripts/trunk_layers.tcl $(GRT_INPUTS)
+TRUNK_INPUTS = flow/trunk.tcl flow/trunk_m67.tcl flow/trunk_merge.tcl flow/trunk_procs.tcl scripts/trunk_layers.tcl $(GRT_INPUTS)
 ROUTE_INPUTS = flow/route.tcl $(TRUNK_INPUTS)
 ECO_INPUTS = flow/eco_hold.tcl flow/eco.tcl flow/eco_apply.tcl $(ROUTE_INPUTS)
 FINAL_INPUTS = flow/final.tcl $(ECO_INPUTS)
@@ -85,12 +85,10 @@ $(BUILD)/trunk/icb.odb: $$(call stamp,trunk,$$(TRUNK_INPUTS)) | $(BUILD)/grt/icb
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/trunk.log flow/trunk.tcl > $(@D)/trunk.out 2>&1 || { tail -n 20 $(@D)/trunk.out; exit 1; }
 	$(OPENROAD) -log $(@D)/trunk_m67.log flow/trunk_m67.tcl > $(@D)/trunk_m67.out 2>&1 || { tail -n 20 $(@D)/trunk_m67.out; exit 1; }
-	for round in 1 2 3; do \
-	  REPAIR_ROUND=$$round $(OPENROAD) -log $(@D)/trunk_repair$$round.log flow/trunk_repair.tcl > $(@D)/trunk_repair$$round.out 2>&1 || { tail -n 20 $(@D)/trunk_repair$$round.out; exit 1; }; \
-	done
 	$(OPENROAD) -log $(@D)/trunk_merge.log flow/trunk_merge.tcl > $(@D)/trunk_merge.out 2>&1 || { tail -n 20 $(@D)/trunk_merge.out; exit 1; }
-	@grep -h '^trunk: ' $(@D)/trunk.log $(@D)/trunk_m67.log $(@D)/trunk_repair1.log $(@D)/trunk_repair2.log $(@D)/trunk_repair3.log $(@D)/trunk_merge.log
-	@$(call layout_check,trunk_layers,$@,,trunk_layers,$(@D)/reports) || { mv $@ $(@D)/icb_failed.odb; exit 1; }
+	@grep -h '^trunk: ' $(@D)/trunk.log $(@D)/trunk_m67.log $(@D)/trunk_merge.log
+	@$(call layout_check,trunk_layers,$@,,trunk_layers,$(@D)/reports) \
+	  || echo "trunk: trunk_layers fails on the stage's output (report $(@D)/reports/trunk_layers.rpt); the flow goes on, and the own check trunk-layers fails at sign-off"
 
 # The route stage reads the trunk stage's database, with the trunk nets FIXED.
 $(BUILD)/route/icb.odb: $$(call stamp,route,$$(ROUTE_INPUTS)) | $(BUILD)/trunk/icb.odb

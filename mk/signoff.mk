@@ -1,6 +1,6 @@
 .PHONY: signoff own-checks
 
-OWN_CHECKS := trunk-layers padding reserved-tracks utilization clock-skew spare-check unloaded-cells xprop vt-mix scan-shift idle-power
+OWN_CHECKS := trunk-layers trunk-routing padding reserved-tracks utilization clock-skew spare-check unloaded-cells xprop vt-mix scan-shift idle-power
 
 # Every stage is rebuilt to GDS with the hand-off views, then the whole sign-off run and every
 # own script. Each check runs even when an earlier one fails, and any failure fails the target.

@@ -167,10 +167,12 @@ database, and `signoff run --early` on the placed database in both modes.
 
 `make signoff` rebuilds every stage to GDS with the hand-off views (`make views`: GDS, LEF abstract, netlist, SPEF,
 timing models of `func` and `shift` at SS, TT and FF, and the SDC of each mode and corner), runs the whole `signoff run
-signoff/icb.toml`, and then the own scripts `trunk-layers`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`,
+signoff/icb.toml`, and then the own scripts `trunk-layers`, `trunk-routing`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`,
 `spare-check`, `unloaded-cells`, `xprop`, `vt-mix`, `scan-shift` and `idle-power`. The global-route stage runs `trunk_landing` on its own output and
 fails on any trunk pin without a free pad site in its landing window or without a pad (`make trunk-landing` runs it
-alone), and the trunk stage runs `trunk_layers` on its own output and fails on any exception. The grid stage fails
+alone), and the trunk stage runs `trunk_layers` on its own output. Router violations that the trunk stage's trunk pass
+leaves stay in its database, listed in the pass's report; on those and on `trunk_layers` exceptions the flow goes on to
+sign-off, where `trunk-routing` and `trunk-layers` fail with each marker and exception named. The grid stage fails
 on any M5-M6 supply via at a strap end that it cannot give the kit's enclosure. It takes three to four hours on 8
 threads (r28: 2 h 52 min to the sign-off verdict; r32, on a slower machine, 3 h 51 min), half of it in the trunk and
 route stages. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`

@@ -417,6 +417,18 @@ something follows the table.
      - 4 in the trunk pass
      - not reached
      - not reached
+   * - r40
+     - c95af86, clean checkout of 92c4987 through global route, then the trunk stage of 79ec425 (repair rounds, not
+       kept) and ``make signoff`` of 7b5b4a8 on the same build folder, 8 threads
+     - route stage, ended by the session's stop; the trunk stage lists 4 router violations for ``trunk_routing`` and
+       5 ``trunk_layers`` exceptions on one stack, and goes on
+     - +0.10 (global route, estimate, as r37)
+     - 0
+     - +10.14 (global route, estimate, as r37)
+     - 0
+     - 4 in the trunk pass
+     - not reached
+     - not reached
 
 Records
 -------
@@ -460,6 +472,7 @@ Records
    r37-trunk-pads
    r38-release-1.1-rebuild
    r39-trunk-schedule
+   r40-trunk-stage
    release-1.0
    release-1.1
    rtl-freeze

@@ -17,10 +17,14 @@ rule unmet. RTL freeze is declared.
 Release 1.2 is in progress and not signed off. It adds 43 islands of spare cells for metal-only changes (881 cells,
 1.7% of the cells), and its one RTL change drops the keep attribute on the window's prefix spans, so that no cell of
 the synthesized netlist is without a load (c95af86). The islands have been judged through global route (run r33,
-runs/r33-spares-placement.rst). The release's first clean `make signoff` (r36, of 37b4859) stopped in the trunk stage,
-whose trunk pass left 9 router violations on M6 in the window (runs/r36-clean-signoff.rst). With pads of two nets kept
-168 nm apart on M6 the trunk pass ends with 4 (r37, runs/r37-trunk-pads.rst), and the router's later iterations did
-not clear them in a trial (r39, runs/r39-trunk-schedule.rst), so release 1.2 has no sign-off yet.
+runs/r33-spares-placement.rst). Its trunk pass leaves 4 router violations on M6 in the window (r37, r39, r40), and
+until 7b5b4a8 the trunk stage stopped on them, so that `make signoff` ended there with no sign-off (r36, r37; issue 34
+against 92c4987). Since 7b5b4a8 the stage lists them and the flow goes on to sign-off, where the own checks
+`trunk-routing` and `trunk-layers` fail on release 1.2's trunk: on r40's trunk stage, 4 markers of the tree's double
+spacing between trunk nets, and 5 exceptions on one stack that leaves its pin's landing window
+(runs/r40-trunk-stage.rst). Repair rounds after the trunk pass did not clear the markers and are not in the flow. r40's
+`make signoff` of 7b5b4a8 passed the trunk stage and was ended in the route stage by the session's stop, so release 1.2
+has no sign-off verdict yet.
 
 ## Targets and results
 
@@ -92,12 +96,16 @@ draw were checked by `drc_windows`, the platform's deck on those grid cells, whi
 
 Open:
 
-- release 1.2: the trunk stage on the tree with the spare islands stops with router violations on M6 between trunk
-  nets in the window, 9 in r36 and 4 in r37 with the wider pad clearance, where r32's cleared at the fifth iteration, and
-  the same 4 stood through the 20th iteration of the router's whole schedule in the trial r39, which the session's stop
-  then ended; until it passes there is no clean `make
-  signoff`, `--record`, `--release`, `make handoff` or whole-die DRC for release 1.2, the specification's table of unit
-  slacks gives release 1.1's figures, and the targets below stay those of r32;
+- release 1.2: the trunk pass on the tree with the spare islands leaves 4 router violations on M6 between trunk nets
+  in the window (r37, r39, r40), each a trunk net's run to its pad within the tree's double spacing of another net's
+  pad, since the router enters a pad only along its track; the stacks pass routes one stack outside its pin's landing
+  window (5 `trunk_layers` exceptions on `clknet_balance_2078774`). Both are misses of release 1.2's trunk that
+  `trunk-routing` and `trunk-layers` report at sign-off (runs/r40-trunk-stage.rst). Repair rounds that rerouted the
+  nets in violation, also with an M7 access piece on their pads, left 4 or more, and are not in the flow; pads placed
+  so that each has a clear run to a free M7 track have not been tried. No `make signoff` of release 1.2 has reached its
+  verdict (r40 was ended in the route stage by the session's stop), so there is no `--record`, `--release`, `make
+  handoff` or whole-die DRC for it, the specification's table of unit slacks gives release 1.1's figures, and the
+  targets below stay those of r32;
 - tool: `signoff run --only drc --seed N` left 28 of the 247 windows undrawn in 66 draws on r32's build, 12 of the
   19 over the ingress register-file column among them (`make drc-window-map`), so whole-die DRC cannot be reached by
   seeds; `drc_windows` stands in for those windows, judged against the rules that sign-off counts as stock on the

@@ -74,6 +74,11 @@ its first round on r40's trunk-pass database. A second trial stopped the trunk p
 threads, 2,373 s) and found four markers at three of the same places and one on M7. No round cleared the markers,
 one left a net without wiring, and each took 40 minutes, so 7b5b4a8 removes them.
 
+A third trial, after 7b5b4a8, gave every pad an M7 access piece before the trunk pass (680 of the 1,453 pads had
+room for one) and ran the whole pass on r40's stacks on 6 threads: 767, 97, 40, 22, 22, 7, 5, 5, 4 and then 4 to the
+20th iteration, 4 after 3,345 s, in the same four places (between the same pairs of nets or their neighbours), so
+access from M7 alone does not clear them either. None of these trials is in the flow.
+
 The change
 ----------
 

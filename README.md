@@ -101,8 +101,9 @@ Open:
   pad, since the router enters a pad only along its track; the stacks pass routes one stack outside its pin's landing
   window (5 `trunk_layers` exceptions on `clknet_balance_2078774`). Both are misses of release 1.2's trunk that
   `trunk-routing` and `trunk-layers` report at sign-off (runs/r40-trunk-stage.rst). Repair rounds that rerouted the
-  nets in violation, also with an M7 access piece on their pads, left 4 or more, and are not in the flow; pads placed
-  so that each has a clear run to a free M7 track have not been tried. No `make signoff` of release 1.2 has reached its
+  nets in violation, also with an M7 access piece on their pads, left 4 or more, and an M7 access piece on every pad
+  from the start left 4 in the same places (trials in r40); none is in the flow. Pads placed so that each has a clear
+  run to a free M7 track, and the stacks pass held inside the landing windows, have not been tried. No `make signoff` of release 1.2 has reached its
   verdict (r40 was ended in the route stage by the session's stop), so there is no `--record`, `--release`, `make
   handoff` or whole-die DRC for it, the specification's table of unit slacks gives release 1.1's figures, and the
   targets below stay those of r32;

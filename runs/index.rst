@@ -420,15 +420,15 @@ something follows the table.
    * - r40
      - c95af86, clean checkout of 92c4987 through global route, then the trunk stage of 79ec425 (repair rounds, not
        kept) and ``make signoff`` of 7b5b4a8 on the same build folder, 8 threads
-     - route stage, ended by the session's stop; the trunk stage lists 4 router violations for ``trunk_routing`` and
-       5 ``trunk_layers`` exceptions on one stack, and goes on
-     - +0.10 (global route, estimate, as r37)
+     - ``make signoff`` to its end: SIGNOFF PASS, and the own scripts pass but ``trunk_routing`` (4 router
+       violations left by the trunk pass) and ``trunk_layers`` (5 exceptions on one stack)
+     - +20.2
+     - not read
+     - +30.2 (SS), +5.9 (FF)
      - 0
-     - +10.14 (global route, estimate, as r37)
-     - 0
-     - 4 in the trunk pass
-     - not reached
-     - not reached
+     - 0 from the route stage; 4 in the trunk pass; sign-off's DRC in its default windows passes
+     - not measured
+     - 51,955 placed
 
 Records
 -------

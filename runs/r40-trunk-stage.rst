@@ -1,6 +1,10 @@
 r40: the trunk pass's four markers, repair rounds tried, and a flow that goes on to sign-off
 ============================================================================================
 
+.. image:: r40-routed.png
+   :width: 200
+   :alt: run r40's final database: ingress register files in the west column, trackers along the north edge, egress register files in the east column, the window in the centre
+
 Issue 34 reports that ``make signoff`` from a clean checkout of 92c4987 stops in the trunk stage with four router
 violations in the trunk pass and no sign-off. Run r40 repeated it, tried to clear the markers, and then changed the
 flow so that the trunk stage lists what it cannot clear and the flow goes on to sign-off.
@@ -129,5 +133,29 @@ were current. The trunk stage ran again from its start, since its scripts had ch
    trunk: trunk_layers fails on the stage's output (report build/trunk/reports/trunk_layers.rpt); the flow goes on, and the own check trunk-layers fails at sign-off
 
 The trunk pass repeated 79ec425's iteration for iteration, with the same four markers, and the stage's database has
-the checksum of the scratch merge above. ``trunk_routing`` on the stage's folder fails with the four markers. The
-route stage started at 10:00; the session's stop ends it, so r40 has no routed database and no sign-off verdict.
+the checksum of the scratch merge above. The route stage started at 10:00 and routed clean: 16,780, 2,081, 1,290,
+46, 6, 3, 1, 1 and 0 violations by iteration, written after 3,964 s. The ECO guarded 527 cells at FF and swapped 22
+(hold at FF +5.92 ps before and after). The final stage, the views and the power views followed, then sign-off and
+the own scripts, and ``make signoff`` ended at 11:25 with exit status 2::
+
+   SIGNOFF PASS icb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   trunk_layers: FAIL 5 exceptions on 427 trunk nets, first: net clknet_balance_2078774: M5 at (58.464 55.440) (58.488 55.504), away from the net's pins (report build/checks/trunk_layers.rpt)
+   trunk-layers: FAILED
+   trunk_routing: FAIL 4 router violations left by the trunk stage's trunk pass
+   trunk-routing: FAILED
+   padding: PASS
+   reserved_tracks: PASS
+   utilization: PASS
+   clock_skew: PASS (SS and FF)
+   spare_check: PASS
+   unloaded_cells: PASS
+   xprop: PASS
+   vt_mix: PASS
+   scan_shift: PASS
+   idle_power: PASS (idle over load: SS 6.87%, TT 6.04%, FF 6.02%)
+
+Sign-off's figures (its report.json): setup at SS +20.2 ps in ``func``, hold +30.2 ps at SS, +18.7 ps at TT and
++5.9 ps at FF, clock slew at TT 58.2 ps, port registers 29.8 ps from the mean, IR drop 0.66% (4.18 mV), 51,955
+placed cells, sync latency 11 cycles. Its routing item and its DRC in the deck's default windows passed, so the four
+markers, which break the tree's double spacing, do not show there; ``trunk_routing`` lists them. So release 1.2's build reaches a sign-off verdict, and its trunk misses the
+trunk rule by the two own checks' figures. No ``--record``, ``--release`` or seeded DRC ran on it.

@@ -23,8 +23,9 @@ against 92c4987). Since 7b5b4a8 the stage lists them and the flow goes on to sig
 `trunk-routing` and `trunk-layers` fail on release 1.2's trunk: on r40's trunk stage, 4 markers of the tree's double
 spacing between trunk nets, and 5 exceptions on one stack that leaves its pin's landing window
 (runs/r40-trunk-stage.rst). Repair rounds after the trunk pass did not clear the markers and are not in the flow. r40's
-`make signoff` of 7b5b4a8 passed the trunk stage and was ended in the route stage by the session's stop, so release 1.2
-has no sign-off verdict yet.
+`make signoff` of 7b5b4a8 ran to its end: SIGNOFF PASS at `icb` (setup at SS +20.2 ps, hold at FF +5.9 ps, clock slew
+at TT 58.2 ps), every other own script passing, and `trunk-routing` and `trunk-layers` failing with those figures. So
+release 1.2 misses the trunk rule and is not signed off; no `--record` or `--release` ran on it.
 
 ## Targets and results
 
@@ -103,10 +104,10 @@ Open:
   `trunk-routing` and `trunk-layers` report at sign-off (runs/r40-trunk-stage.rst). Repair rounds that rerouted the
   nets in violation, also with an M7 access piece on their pads, left 4 or more, and an M7 access piece on every pad
   from the start left 4 in the same places (trials in r40); none is in the flow. Pads placed so that each has a clear
-  run to a free M7 track, and the stacks pass held inside the landing windows, have not been tried. No `make signoff` of release 1.2 has reached its
-  verdict (r40 was ended in the route stage by the session's stop), so there is no `--record`, `--release`, `make
-  handoff` or whole-die DRC for it, the specification's table of unit slacks gives release 1.1's figures, and the
-  targets below stay those of r32;
+  run to a free M7 track, and the stacks pass held inside the landing windows, have not been tried. r40's `make signoff` gave SIGNOFF PASS with those two
+  own scripts failing; until they pass there is no `--record`, `--release`, `make handoff` or whole-die DRC for
+  release 1.2, the specification's table of unit slacks gives release 1.1's figures, and the targets below stay
+  those of r32;
 - tool: `signoff run --only drc --seed N` left 28 of the 247 windows undrawn in 66 draws on r32's build, 12 of the
   19 over the ingress register-file column among them (`make drc-window-map`), so whole-die DRC cannot be reached by
   seeds; `drc_windows` stands in for those windows, judged against the rules that sign-off counts as stock on the

@@ -80,15 +80,16 @@ set assignment [pad_assign $pins]
 set faults [dict get $assignment failed]
 set placed_pins [dict get $assignment placed]
 dict for {serial entry} $placed_pins {
-  lassign $entry own x y sites iterm
-  lappend pads([lindex $own 0]) [list $iterm $x $y]
+  lassign $entry own x y sites iterm x7
+  lappend pads([lindex $own 0]) [list $iterm $x $y $x7]
 }
 set pad_file [open $stage_dir/pads.txt w]
 foreach name [lsort [array names pads]] {
   foreach pad $pads($name) {
-    lassign $pad iterm x y
-    puts $pad_file [format "%s %s %.3f %.3f" $name \
-      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lassign $pad iterm x y x7
+    puts $pad_file [format "%s %s %.3f %.3f %.3f" $name \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {$x7 / double($dbu)}]]
   }
 }
 close $pad_file
@@ -98,7 +99,10 @@ if {[llength $faults] > 0} {
 }
 
 # The pass: each trunk pin becomes a stack net from the pin to a terminal on its M5 pad, and each
-# trunk net connects terminals on its M6 pads (and its port, for clk and pclk). The global
+# trunk net connects terminals on its M6 pads (and its port, for clk and pclk). A pad's terminal
+# holds its M7 access piece too, the VIA67's M7 enclosure on the track that the pads' rules found
+# for it, and the VIA67's M6 enclosure where that reaches past the pad: the router enters a block
+# terminal only along one of its own layers, and from M7 it can reach the pad along that track. The global
 # router routes the changed nets again, incrementally. Only the trunk nets keep their guides
 # for it (the others are in guides.txt and come back after the pass), so that the trunk is
 # routed first and every other net later around it.
@@ -124,23 +128,33 @@ set_routing_layers -signal $trunk_layers -clock $trunk_layers
 global_route -start_incremental -verbose
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
 set stacks {}
 set serial 0
+set extended 0
 foreach net $trunk_nets {
   set name [$net getName]
   foreach pad $pads($name) {
-    lassign $pad iterm x y
+    lassign $pad iterm x y x7
     incr serial
     $iterm disconnect
     set pad_term [odb::dbBTerm_create $net "trunk_pad_$serial"]
     set pad_pin [odb::dbBPin_create $pad_term]
     odb::dbBox_create $pad_pin $m6 [expr {$x - $pad_m6_half_x}] [expr {$y - $pad_m6_half_y}] \
       [expr {$x + $pad_m6_half_x}] [expr {$y + $pad_m6_half_y}]
+    odb::dbBox_create $pad_pin $m7 [expr {$x7 - $pad_via67_m7_half_x}] [expr {$y - $pad_via67_m7_half_y}] \
+      [expr {$x7 + $pad_via67_m7_half_x}] [expr {$y + $pad_via67_m7_half_y}]
+    if {$x7 - $pad_via67_m6_half_x < $x - $pad_m6_half_x || $x7 + $pad_via67_m6_half_x > $x + $pad_m6_half_x} {
+      odb::dbBox_create $pad_pin $m6 [expr {$x7 - $pad_via67_m6_half_x}] [expr {$y - $pad_via67_m6_half_y}] \
+        [expr {$x7 + $pad_via67_m6_half_x}] [expr {$y + $pad_via67_m6_half_y}]
+      incr extended
+    }
     $pad_pin setPlacementStatus FIRM
     lappend stacks [list $net $iterm "" "" $pad_term $x $y $serial]
   }
 }
 global_route -end_incremental -verbose
+puts "trunk: $serial pads with an M7 access piece, $extended of them with the VIA67's M6 enclosure past the pad"
 
 # Then each pin's stack net, from the pin to a terminal on its M5 pad. The global router keeps
 # the layer range of its first start in a session (run r25: its second report shows no resource
@@ -171,7 +185,6 @@ global_route -end_incremental -verbose
 # routing moved their clocks late; attempt 1 of run r24 missed hold at FF there. The footprint
 # keeps the global-route stage's layers out: its trunk nets had M5 runs where M7 was short, and
 # they go on M7 here. The incremental routes above serve the stack nets.
-set m7 [$tech findLayer M7]
 set tile 0
 foreach net $trunk_nets {
   foreach cell $footprint([$net getName]) {

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
 
 # the trunk nets of the first session's list; their pins hang on the stack nets until the merge
 set list [open $stage_dir/trunk_nets.txt]
@@ -41,16 +42,29 @@ foreach net [$block getNets] {
   if {[llength $iterms] != 1 || $stack_term eq "NULL" || $pad_term eq "NULL"} {
     error "trunk: stack net [$net getName] lacks its pin or terminals"
   }
-  set box [[lindex [$pad_term getBPins] 0] getBBox]
+  # the pad's centre is the stack terminal's, since the pad's terminal holds its M7 access piece
+  set box [[lindex [$stack_term getBPins] 0] getBBox]
+  set piece ""
+  foreach pad_box [[lindex [$pad_term getBPins] 0] getBoxes] {
+    if {[$pad_box getTechLayer] eq $m7} {
+      set piece [list [$pad_box xMin] [$pad_box yMin] [$pad_box xMax] [$pad_box yMax]]
+    }
+  }
+  if {$piece eq ""} {
+    error "trunk: pad terminal [$pad_term getName] has no M7 access piece"
+  }
   lappend stacks [list [$pad_term getNet] [lindex $iterms 0] $net $stack_term $pad_term \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $piece]
 }
 puts "trunk: [llength $stacks] stacks read back"
 
 # Each trunk net's wiring becomes one FIXED wire: the pass's M6 and M7 wiring, a VIA56 with its
-# M5 and M6 pad at each pad, and each pin's stack; the pins go back to the trunk net and the
-# pass's nets and terminals are removed.
+# M5 and M6 pad at each pad, a VIA67 at each pad whose M7 access piece the pass's M7 wiring
+# reaches, and each pin's stack; the pins go back to the trunk net and the pass's nets and
+# terminals are removed.
 set via56 [$tech findVia VIA56]
+set via67 [$tech findVia VIA67]
+set access_vias 0
 foreach stack $stacks {
   lassign $stack net iterm
   $iterm disconnect
@@ -64,13 +78,30 @@ foreach net $trunk_nets {
   set wire [odb::dbWire_create $holder]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
+  set m7_shapes {}
   if {[$net getWire] ne "NULL"} {
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "M7"} {
+        lappend m7_shapes [lrange $shape 1 4]
+      }
+    }
     copy_wire_paths [$net getWire] $encoder FIXED
   } elseif {[llength [$net getBTerms]] + [llength [$net getITerms]] > 1} {
     lappend unrouted $name
   }
   foreach stack $stacks_of($name) {
-    lassign $stack net iterm stack_net stack_term pad_term x y
+    lassign $stack net iterm stack_net stack_term pad_term x y piece
+    lassign $piece p0 q0 p1 q1
+    foreach shape $m7_shapes {
+      lassign $shape a b c d
+      if {$a < $p1 && $c > $p0 && $b < $q1 && $d > $q0} {
+        $encoder newPath $m6 FIXED
+        $encoder addPoint [expr {($p0 + $p1) / 2}] $y
+        $encoder addTechVia $via67
+        incr access_vias
+        break
+      }
+    }
     $encoder newPath $m5 FIXED
     $encoder addPoint $x [expr {$y - $pad_m5_half_y + $pad_m5_half_x}]
     $encoder addPoint $x [expr {$y + $pad_m5_half_y - $pad_m5_half_x}]
@@ -122,7 +153,7 @@ close $guide_file
 if {$restored != $guide_count} {
   error "trunk: $restored guides restored of $guide_count"
 }
-puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks, $restored guides restored"
+puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks and $access_vias VIA67s at M7 access pieces, $restored guides restored"
 # Router violations that the last pass left stay in the database, listed in its report, and the
 # stage goes on, so that the flow reaches sign-off; the own check trunk_routing fails on them.
 if {$markers > 0} {

@@ -774,7 +774,14 @@ with an M5 piece of 24 x 84 nm and an M6 piece of 72 x 32 nm around it (each the
 inside the window. A site is free when the M5 piece keeps 72 nm from every supply shape and macro obstruction (the
 kit's spacing to wide metal, and every strap is wider than 24 nm) and 24 nm from a track obstruction, and the M6
 piece keeps 72 nm and 32 nm likewise. Pads keep 72 nm apart on M5 and 96 nm on M6 (one free track, so that the
-tree's double spacing holds on M6 and M7, and no notch between two pads of one net). The rule is in
+tree's double spacing holds on M6 and M7, and no notch between two pads of one net), and pads of two nets 168 nm on
+M6. The M5 piece also keeps 72 nm from the window's top and bottom edges, one M4 pitch and a VIA45's enclosure:
+the stack reaches its pad along M5, so its VIA45 can stand on the next M4 track past the pad's end. Each pad has an
+M7 access piece, the M7 enclosure of a VIA67 on an M7 track that crosses the M6 piece, where the VIA67 keeps the
+tree's double spacing (64 nm) on M7 from supply straps and track obstructions, 168 nm from another net's access
+piece and 96 nm from its own net's, and its M6 enclosure, where that reaches past the M6 piece, keeps the M6
+piece's clearances. With the reserved tracks and the double spacing, the only M7 track that the trunk can use in
+each four is the middle one between two reserved tracks, so a site lies under such a track. The rule is in
 ``scripts/trunk_pads.tcl`` and is the one used by the global-route stage, the trunk stage and ``trunk_landing``.
 
 A pin under a pair of M6 supply straps, or beside an M5 strap, has no free site within its window, so no router
@@ -794,7 +801,8 @@ The trunk is routed in a stage of its own between global and detailed routing (`
 stage reads its output. The stage selects the trunk nets by the rule of ``trunk_layers``, with the same walk of the
 clock network, writes their names, and assigns the pads; ``trunk_layers`` compares that list with the trunk nets
 that it finds. For the pass, each trunk pin is taken off its net onto a stack net of its own that ends in a terminal
-on the pin's M5 pad, and each trunk net gets a terminal on each of its M6 pads. The global router routes these nets
+on the pin's M5 pad, and each trunk net gets a terminal on each of its M6 pads, which holds the pad's M7 access
+piece too. The global router routes these nets
 again, incrementally, the trunk nets first with every layer range set to M6-M7 and then the stack nets, and the
 detailed router routes the stacks alone on the signal layers, each from its pin to its pad inside the pin's window.
 For the trunk pass, in a session of its own with the layer range M6-M7 (the router takes its layer range once a
@@ -803,12 +811,12 @@ M6 and M7, and the cells of each pad and its pin. The trunk then follows the tre
 and repaired: with a global route of its own between the pads, the trunk joined the loads of one net in another
 order and moved the ingress port registers' clock late (runs r24 and r25), and the global-route stage's own guides
 run partly on M5 where M7 is short, which the footprint on both layers moves to M7. The pass stops at 20 iterations. The router
-enters a block terminal only along its own layer, so a trunk net reaches each M6 pad along the pad's track and climbs
-to M7 where an M7 track is free with the double spacing; where that run passes beside another net's pad, or M7
-straps push it past one, the double spacing on M6 can be broken, and the router's later iterations do not move such a
-run (runs r37, r39 and r40). Each trunk net's
-wiring then becomes one FIXED wire of its own: the pass's M6 and M7 wiring, each pad's VIA56 with its M5 and M6 pieces, and each
-pin's stack; the pins go back to their trunk net, the pass's nets and terminals are removed, and every net's guides
+enters a block terminal only along one of its own layers, never by a via onto it, so a trunk net reaches each pad
+either down its access piece's M7 track or along the pad's M6 track. Without the access piece, a net climbed to M7
+only where an M7 track was free with the double spacing, and where that run passed beside another net's pad the
+double spacing on M6 was broken; the router's later iterations did not move such a run (runs r37, r39 and r40).
+Each trunk net's wiring then becomes one FIXED wire of its own: the pass's M6 and M7 wiring, each pad's VIA56 with
+its M5 and M6 pieces, a VIA67 at each access piece that the pass's M7 wiring reaches, and each pin's stack; the pins go back to their trunk net, the pass's nets and terminals are removed, and every net's guides
 are restored as the global route left them. The detailed router keeps FIXED wiring, so the route stage routes every
 other net around the trunk; it holds them off the trunk's shapes by the spacing rules but not out of the end-of-line
 keep-out in front of their M5 ends (run r26), so for the route each end of a trunk net's vertical M5 shape gets an

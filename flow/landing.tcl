@@ -183,7 +183,7 @@ foreach inst $tree_cells {
 if {[llength $moved] > 0} {
   detailed_placement
 }
-puts "landing: $obstacle_count supply shapes and obstructions on M5 and M6, [llength $tree_cells] tree cells made FIRM, [llength $moved] moved to a free pad site, [llength $stuck] with no free site in reach"
+puts "landing: $obstacle_count supply shapes and obstructions on M5 to M7, [llength $tree_cells] tree cells made FIRM, [llength $moved] moved to a free pad site, [llength $stuck] with no free site in reach"
 foreach line $moved {
   puts "landing: moved $line"
 }

@@ -93,7 +93,7 @@ foreach name [lsort [array names pads]] {
   }
 }
 close $pad_file
-puts "trunk: [llength $trunk_nets] trunk nets, [llength $pins] trunk pins, $obstacle_count supply shapes and obstructions on M5 and M6, [expr {[llength $pins] - [llength $faults]}] pads"
+puts "trunk: [llength $trunk_nets] trunk nets, [llength $pins] trunk pins, $obstacle_count supply shapes and obstructions on M5 to M7, [expr {[llength $pins] - [llength $faults]}] pads"
 if {[llength $faults] > 0} {
   check_failed trunk $faults
 }

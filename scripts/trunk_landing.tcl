@@ -27,7 +27,7 @@ if {[catch {
   set dbu [$block getDbUnitsPerMicron]
   set shape_count [pad_obstacles $block]
   if {$shape_count == 0} {
-    error "no supply shape or obstruction found on M5 or M6"
+    error "no supply shape or obstruction found on M5 to M7"
   }
 
   walk_clock_network $block $clock_ports
@@ -65,8 +65,8 @@ file mkdir $report_dir
 set report [open $report_file w]
 puts $report "database $database"
 puts $report "trunk nets [llength $trunk_nets], trunk pins $pin_count, landing window [format %.2f $pad_landing_margin] um"
-puts $report "supply shapes and obstructions on M5 and M6: $shape_count"
-puts $report "pins without a free pad site (M5 track not reserved and M6 track, 72 nm from straps): $missing"
+puts $report "supply shapes and obstructions on M5 to M7: $shape_count"
+puts $report "pins without a free pad site (M5 track not reserved, M6 track, 72 nm from straps, and an M7 access piece): $missing"
 puts $report "pins whose sites the pads of other pins take: [expr {$unassigned - $missing}]"
 puts $report ""
 puts $report "faults: [llength $faults]"

@@ -206,9 +206,10 @@ has its failing case and the fix that the plan took.
        is reserved, and script-drawn M7 wire meets reserved tracks and strap pairs.
      - serious
      - The script draws only each pin's pad (a VIA56 with its M5 and M6 pieces), at a site on an M5 track that is
-       not reserved, 72 nm from every strap and 24 nm from every track obstruction (Clocking in the
-       specification). The router draws every stack below the pad and every M6 and M7 wire, with the reserved
-       tracks blocked as in every route.
+       not reserved, 72 nm from every strap and 24 nm from every track obstruction, and a VIA67 on the pad where the
+       trunk pass's M7 wiring reaches the pad's M7 access piece, which lies on an M7 track 64 nm from every strap
+       and track obstruction (Clocking in the specification). The router draws every stack below the pad and every
+       M6 and M7 wire, with the reserved tracks blocked as in every route.
      - ``reserved_tracks``, ``trunk_routing`` (the trunk pass's router violations, at sign-off; it fails on release
        1.2's four, runs/r40-trunk-stage.rst) and the router's violations on every trial, runs/r23-trunk-stage.rst,
        runs/r24-trunk-pads.rst and runs/r25-trunk-guides.rst (trunk pass on M6 and M7 with no violation)
@@ -244,7 +245,8 @@ has its failing case and the fix that the plan took.
      - The move runs in the global-route stage's own session, with the padding set, and then every tree cell is
        FIRM. ``trunk_landing`` runs on that stage's output and fails the stage on any pin.
      - ``trunk_landing`` on the global-route database (70 pins on v1.0's, none after the move),
-       ``make check-trunk-landing-bad``, ``padding``
+       ``make check-trunk-landing-bad`` (a cell moved under an M6 strap pair, and an M7 obstruction over a cell's
+       windows that leaves its pads no access piece), ``padding``
    * - S-1
      - The island mix named a cell that the kit lacks (NOR2xp5) and kinds that the flow's ``*xp*`` dont-use pattern
        bars and that are slow at SS (XNOR2xp5 96.5 ps against XNOR2x1 66.0 ps at 11.5 fF), so creating the spares

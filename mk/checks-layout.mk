@@ -81,6 +81,7 @@ check-trunk-layers-list-bad:
 
 check-trunk-landing-bad:
 	$(call bad_case,trunk_landing,trunk_landing_strap,$(LANDING_DB),,trunk_landing)
+	$(call bad_case,trunk_landing,trunk_landing_access,$(LANDING_DB),,trunk_landing)
 
 check-padding-bad:
 	$(call bad_case,padding,padding_neighbour,$(LAYOUT_DB),,padding)

@@ -44,27 +44,36 @@ foreach net [$block getNets] {
   }
   # the pad's centre is the stack terminal's, since the pad's terminal holds its M7 access piece
   set box [[lindex [$stack_term getBPins] 0] getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
   set piece ""
+  set extension ""
   foreach pad_box [[lindex [$pad_term getBPins] 0] getBoxes] {
+    set corners [list [$pad_box xMin] [$pad_box yMin] [$pad_box xMax] [$pad_box yMax]]
     if {[$pad_box getTechLayer] eq $m7} {
-      set piece [list [$pad_box xMin] [$pad_box yMin] [$pad_box xMax] [$pad_box yMax]]
+      set piece $corners
+    } elseif {$corners ne [list [expr {$cx - $pad_m6_half_x}] [expr {$cy - $pad_m6_half_y}] \
+                [expr {$cx + $pad_m6_half_x}] [expr {$cy + $pad_m6_half_y}]]} {
+      set extension $corners
     }
   }
   if {$piece eq ""} {
     error "trunk: pad terminal [$pad_term getName] has no M7 access piece"
   }
-  lappend stacks [list [$pad_term getNet] [lindex $iterms 0] $net $stack_term $pad_term \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $piece]
+  lappend stacks [list [$pad_term getNet] [lindex $iterms 0] $net $stack_term $pad_term $cx $cy $piece $extension]
 }
 puts "trunk: [llength $stacks] stacks read back"
 
 # Each trunk net's wiring becomes one FIXED wire: the pass's M6 and M7 wiring, a VIA56 with its
-# M5 and M6 pad at each pad, a VIA67 at each pad whose M7 access piece the pass's M7 wiring
-# reaches, and each pin's stack; the pins go back to the trunk net and the pass's nets and
+# M5 and M6 pad at each pad, the M6 enclosure of the access piece's VIA67 where it reaches past
+# the pad (the pass saw it as the pad's metal, and a wire may end on it: in run r41 one ended at
+# the pad's edge, and without that piece its net came apart), a VIA67 at each pad whose M7 access
+# piece the pass's M7 wiring reaches, and each pin's stack; the pins go back to the trunk net and the pass's nets and
 # terminals are removed.
 set via56 [$tech findVia VIA56]
 set via67 [$tech findVia VIA67]
 set access_vias 0
+set extensions 0
 foreach stack $stacks {
   lassign $stack net iterm
   $iterm disconnect
@@ -90,11 +99,18 @@ foreach net $trunk_nets {
     lappend unrouted $name
   }
   foreach stack $stacks_of($name) {
-    lassign $stack net iterm stack_net stack_term pad_term x y piece
+    lassign $stack net iterm stack_net stack_term pad_term x y piece extension
+    if {$extension ne ""} {
+      lassign $extension e0 f0 e1 f1
+      $encoder newPath $m6 FIXED
+      $encoder addPoint [expr {$e0 + $pad_m6_half_y}] $y
+      $encoder addPoint [expr {$e1 - $pad_m6_half_y}] $y
+      incr extensions
+    }
     lassign $piece p0 q0 p1 q1
     foreach shape $m7_shapes {
       lassign $shape a b c d
-      if {$a < $p1 && $c > $p0 && $b < $q1 && $d > $q0} {
+      if {$a <= $p1 && $c >= $p0 && $b <= $q1 && $d >= $q0} {
         $encoder newPath $m6 FIXED
         $encoder addPoint [expr {($p0 + $p1) / 2}] $y
         $encoder addTechVia $via67
@@ -153,7 +169,7 @@ close $guide_file
 if {$restored != $guide_count} {
   error "trunk: $restored guides restored of $guide_count"
 }
-puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks and $access_vias VIA67s at M7 access pieces, $restored guides restored"
+puts "trunk: [llength $trunk_nets] trunk nets FIXED with [llength $stacks] stacks, $extensions M6 enclosures of access pieces past their pads and $access_vias VIA67s at M7 access pieces, $restored guides restored"
 # Router violations that the last pass left stay in the database, listed in its report, and the
 # stage goes on, so that the flow reaches sign-off; the own check trunk_routing fails on them.
 if {$markers > 0} {

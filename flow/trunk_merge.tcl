@@ -66,10 +66,12 @@ puts "trunk: [llength $stacks] stacks read back"
 
 # Each trunk net's wiring becomes one FIXED wire: the pass's M6 and M7 wiring, a VIA56 with its
 # M5 and M6 pad at each pad, the M6 enclosure of the access piece's VIA67 where it reaches past
-# the pad (the pass saw it as the pad's metal, and a wire may end on it: in run r41 one ended at
-# the pad's edge, and without that piece its net came apart), a VIA67 at each pad whose M7 access
-# piece the pass's M7 wiring reaches, and each pin's stack; the pins go back to the trunk net and the pass's nets and
-# terminals are removed.
+# the pad, as the pass saw the pad's metal, the access piece and a VIA67 at each pad whose M7
+# access piece the pass's M7 wiring reaches, and each pin's stack; the pins go back to the trunk
+# net and the pass's nets and terminals are removed. The pad's M6 and the access piece are drawn
+# split at each end of the pass's wiring on them (draw_split_piece): in run r41 a wire that ended
+# on an access piece's M6 enclosure at the pad's edge left its net apart for the route stage's
+# router (DRT-0206), although the shapes touched.
 set via56 [$tech findVia VIA56]
 set via67 [$tech findVia VIA67]
 set access_vias 0
@@ -88,10 +90,31 @@ foreach net $trunk_nets {
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set m7_shapes {}
+  array unset breaks6
+  array unset breaks7
   if {[$net getWire] ne "NULL"} {
     foreach shape [wire_shapes [$net getWire]] {
       if {[lindex $shape 0] eq "M7"} {
         lappend m7_shapes [lrange $shape 1 4]
+      }
+    }
+    # each end of a segment and each via of the pass's wiring, by track: M6 by y, M7 by x
+    lassign [wire_segments [$net getWire]] segments vias
+    foreach segment $segments {
+      lassign $segment segment_layer a b c d
+      if {$segment_layer eq "M6" && $b == $d} {
+        lappend breaks6($b) $a $c
+      } elseif {$segment_layer eq "M7" && $a == $c} {
+        lappend breaks7($a) $b $d
+      }
+    }
+    foreach via $vias {
+      lassign $via via_name a b
+      if {$via_name in {VIA56 VIA67}} {
+        lappend breaks6($b) $a
+      }
+      if {$via_name eq "VIA67"} {
+        lappend breaks7($a) $b
       }
     }
     copy_wire_paths [$net getWire] $encoder FIXED
@@ -100,30 +123,42 @@ foreach net $trunk_nets {
   }
   foreach stack $stacks_of($name) {
     lassign $stack net iterm stack_net stack_term pad_term x y piece extension
-    if {$extension ne ""} {
-      lassign $extension e0 f0 e1 f1
-      $encoder newPath $m6 FIXED
-      $encoder addPoint [expr {$e0 + $pad_m6_half_y}] $y
-      $encoder addPoint [expr {$e1 - $pad_m6_half_y}] $y
-      incr extensions
-    }
     lassign $piece p0 q0 p1 q1
+    set x7 [expr {($p0 + $p1) / 2}]
+    set reached 0
     foreach shape $m7_shapes {
       lassign $shape a b c d
       if {$a <= $p1 && $c >= $p0 && $b <= $q1 && $d >= $q0} {
-        $encoder newPath $m6 FIXED
-        $encoder addPoint [expr {($p0 + $p1) / 2}] $y
-        $encoder addTechVia $via67
-        incr access_vias
+        set reached 1
         break
       }
+    }
+    set row {}
+    if {[info exists breaks6($y)]} {
+      set row $breaks6($y)
+    }
+    set m6_x0 [expr {$x - $pad_m6_half_x}]
+    set m6_x1 [expr {$x + $pad_m6_half_x}]
+    if {$extension ne ""} {
+      set m6_x0 [expr {min($m6_x0, [lindex $extension 0])}]
+      set m6_x1 [expr {max($m6_x1, [lindex $extension 2])}]
+      incr extensions
+    }
+    draw_split_piece $encoder $m6 $m6_x0 $y $m6_x1 $y [concat $row $x $x7]
+    if {$reached} {
+      set column {}
+      if {[info exists breaks7($x7)]} {
+        set column $breaks7($x7)
+      }
+      draw_split_piece $encoder $m7 $x7 $q0 $x7 $q1 [concat $column $y]
+      $encoder newPath $m6 FIXED
+      $encoder addPoint $x7 $y
+      $encoder addTechVia $via67
+      incr access_vias
     }
     $encoder newPath $m5 FIXED
     $encoder addPoint $x [expr {$y - $pad_m5_half_y + $pad_m5_half_x}]
     $encoder addPoint $x [expr {$y + $pad_m5_half_y - $pad_m5_half_x}]
-    $encoder newPath $m6 FIXED
-    $encoder addPoint [expr {$x - $pad_m6_half_x + $pad_m6_half_y}] $y
-    $encoder addPoint [expr {$x + $pad_m6_half_x - $pad_m6_half_y}] $y
     $encoder newPath $m5 FIXED
     $encoder addPoint $x $y
     $encoder addTechVia $via56

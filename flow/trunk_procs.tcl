@@ -142,3 +142,82 @@ proc read_pass_last {stage_dir} {
   return [list $round $markers $pass]
 }
 
+
+# A wire's segments {layer x0 y0 x1 y1} and vias {via x y}, centre lines and origins as the
+# wire's points give them.
+proc wire_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  array set at {}
+  set segments {}
+  set vias {}
+  set current ""
+  set op [$decoder next]
+  while {$op != $::odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $::odb::dbWireDecoder_PATH {
+        set current ""
+      } \
+      $::odb::dbWireDecoder_JUNCTION {
+        set current $at([$decoder getJunctionValue])
+      } \
+      $::odb::dbWireDecoder_SHORT {
+        set current $at([$decoder getJunctionValue])
+      } \
+      $::odb::dbWireDecoder_VWIRE {
+        set current $at([$decoder getJunctionValue])
+      } \
+      $::odb::dbWireDecoder_POINT {
+        lassign [$decoder getPoint] x y
+        if {$current ne "" && $current ne [list $x $y]} {
+          lappend segments [list [[$decoder getLayer] getName] {*}$current $x $y]
+        }
+        set current [list $x $y]
+        set at([$decoder getJunctionId]) $current
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint_ext] x y
+        if {$current ne "" && $current ne [list $x $y]} {
+          lappend segments [list [[$decoder getLayer] getName] {*}$current $x $y]
+        }
+        set current [list $x $y]
+        set at([$decoder getJunctionId]) $current
+      } \
+      $::odb::dbWireDecoder_VIA {
+        lappend vias [list [[$decoder getVia] getName] {*}$current]
+        set at([$decoder getJunctionId]) $current
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        lappend vias [list [[$decoder getTechVia] getName] {*}$current]
+        set at([$decoder getJunctionId]) $current
+      }
+    set op [$decoder next]
+  }
+  return [list $segments $vias]
+}
+
+# Draws a straight piece of a layer from (x0, y0) to (x1, y1), one of the coordinates equal, with
+# no extension past its ends, split at each of the given breaks that lies on it. The detailed
+# router joins the segments of a net at shared end points and at an end point strictly inside
+# another segment of the same track, so a wire that ended on a pad's terminal in the trunk pass
+# is joined to the pad only where the pad's piece has an end point at the wire's end.
+proc draw_split_piece {encoder layer x0 y0 x1 y1 breaks} {
+  set vertical [expr {$x0 == $x1}]
+  set low [expr {$vertical ? $y0 : $x0}]
+  set high [expr {$vertical ? $y1 : $x1}]
+  set cuts [list $low $high]
+  foreach value $breaks {
+    if {$value > $low && $value < $high} {
+      lappend cuts $value
+    }
+  }
+  $encoder newPath $layer FIXED
+  foreach value [lsort -integer -unique $cuts] {
+    if {$vertical} {
+      $encoder addPoint $x0 $value 0
+    } else {
+      $encoder addPoint $value $y0 0
+    }
+  }
+  return [expr {[llength [lsort -integer -unique $cuts]] - 1}]
+}

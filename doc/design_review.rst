@@ -210,8 +210,9 @@ has its failing case and the fix that the plan took.
        trunk pass's M7 wiring reaches the pad's M7 access piece, which lies on an M7 track 64 nm from every strap
        and track obstruction (Clocking in the specification). The router draws every stack below the pad and every
        M6 and M7 wire, with the reserved tracks blocked as in every route.
-     - ``reserved_tracks``, ``trunk_routing`` (the trunk pass's router violations, at sign-off; it fails on release
-       1.2's four, runs/r40-trunk-stage.rst) and the router's violations on every trial, runs/r23-trunk-stage.rst,
+     - ``reserved_tracks``, ``trunk_routing`` (the trunk pass's router violations, at sign-off; it failed on release
+       1.2's four in r40, runs/r40-trunk-stage.rst, and passes on r42 with the access pieces,
+       runs/r41-trunk-access.rst; r42's sign-off fails on 12 V6 markers at VIA67s that the merge draws) and the router's violations on every trial, runs/r23-trunk-stage.rst,
        runs/r24-trunk-pads.rst and runs/r25-trunk-guides.rst (trunk pass on M6 and M7 with no violation)
    * - T-3
      - Without M6 straps nothing joins the vertical M5 and M7 straps and the register files' grid to M8 and M9; a gap

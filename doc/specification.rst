@@ -816,7 +816,10 @@ either down its access piece's M7 track or along the pad's M6 track. Without the
 only where an M7 track was free with the double spacing, and where that run passed beside another net's pad the
 double spacing on M6 was broken; the router's later iterations did not move such a run (runs r37, r39 and r40).
 Each trunk net's wiring then becomes one FIXED wire of its own: the pass's M6 and M7 wiring, each pad's VIA56 with
-its M5 and M6 pieces, a VIA67 at each access piece that the pass's M7 wiring reaches, and each pin's stack; the pins go back to their trunk net, the pass's nets and terminals are removed, and every net's guides
+its M5 and M6 pieces, the access piece's M6 enclosure where it reaches past the pad, the access piece and a VIA67
+where the pass's M7 wiring reaches it, and each pin's stack. The pad's M6 and the access piece are drawn split at
+every end of the pass's wiring on them, since the detailed router joins a net's segments only at shared end points
+or at an end point inside another segment, and reads a wire that merely touches a pad as apart (run r41). The pins go back to their trunk net, the pass's nets and terminals are removed, and every net's guides
 are restored as the global route left them. The detailed router keeps FIXED wiring, so the route stage routes every
 other net around the trunk; it holds them off the trunk's shapes by the spacing rules but not out of the end-of-line
 keep-out in front of their M5 ends (run r26), so for the route each end of a trunk net's vertical M5 shape gets an

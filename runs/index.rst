@@ -430,6 +430,32 @@ something follows the table.
      - not measured
      - 51,955 placed
 
+   * - r41
+     - c95af86, r40's build folder up to the leaf stage, then the stages from global route on of b22a29b to
+       7b5d806 (an M7 access piece on every trunk pad), 8 threads, the route stage on 6
+     - ``make signoff`` to its end, as r42; the route stage stopped twice on a trunk net's broken connectivity
+       (DRT-0206) before the merge of 7b5d806
+     - as r42
+     - not read
+     - as r42
+     - 0
+     - 0 in the trunk pass and the route stage; sign-off's routing check 12 on V6
+     - not measured
+     - as r42
+   * - r42
+     - c95af86, clean checkout of 7b5d806, 8 threads
+     - ``make signoff`` to its end: SIGNOFF FAIL on routing (12 V6 markers at VIA67s that the trunk merge draws) and
+       parasitics (one trunk net in two parts); every own script passes, ``trunk_routing`` and ``trunk_layers``
+       among them
+     - +20.1
+     - not read
+     - +29.8 (SS), +0.33 (FF)
+     - 0
+     - 0 from the trunk pass and the route stage; sign-off's routing check 12 on V6; its DRC in the default windows
+       passes
+     - not measured
+     - 51,784 placed
+
 Records
 -------
 
@@ -473,6 +499,7 @@ Records
    r38-release-1.1-rebuild
    r39-trunk-schedule
    r40-trunk-stage
+   r41-trunk-access
    release-1.0
    release-1.1
    rtl-freeze

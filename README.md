@@ -16,23 +16,23 @@ rule unmet. RTL freeze is declared.
 
 Release 1.2 is in progress and not signed off. It adds 43 islands of spare cells for metal-only changes (881 cells,
 1.7% of the cells), and its one RTL change drops the keep attribute on the window's prefix spans, so that no cell of
-the synthesized netlist is without a load (c95af86). The islands have been judged through global route (run r33,
-runs/r33-spares-placement.rst). Its trunk pass leaves 4 router violations on M6 in the window (r37, r39, r40), and
-until 7b5b4a8 the trunk stage stopped on them, so that `make signoff` ended there with no sign-off (r36, r37; issue 34
-against 92c4987). Since 7b5b4a8 the stage lists them and the flow goes on to sign-off, where the own checks
-`trunk-routing` and `trunk-layers` fail on release 1.2's trunk: on r40's trunk stage, 4 markers of the tree's double
-spacing between trunk nets, and 5 exceptions on one stack that leaves its pin's landing window
-(runs/r40-trunk-stage.rst). Repair rounds after the trunk pass did not clear the markers and are not in the flow. r40's
-`make signoff` of 7b5b4a8 ran to its end: SIGNOFF PASS at `icb` (setup at SS +20.2 ps, hold at FF +5.9 ps, clock slew
-at TT 58.2 ps), every other own script passing, and `trunk-routing` and `trunk-layers` failing with those figures. So
-release 1.2 misses the trunk rule and is not signed off; no `--record` or `--release` ran on it.
+the synthesized netlist is without a load (c95af86). Its trunk now meets the trunk rule: every trunk pad lies under
+an M7 track that the trunk can use and gets an M7 access piece, so that the router can enter the pad from M7
+(b22a29b to 7b5d806). A clean `make signoff THREADS=8` of 7b5d806 (run r42, runs/r41-trunk-access.rst) gave a trunk
+pass with no router violation, `trunk_layers` with no exception on 427 trunk nets, and every own script passing,
+but **SIGNOFF FAIL** at `icb` on two items that the trunk stage's merge causes: `routing`, 12 V6 markers at VIA67s
+that the merge draws at access pieces, and `parasitics`, one trunk net (`clknet_balance_1318698`) extracted in two
+parts. Both stand in signoff/pending. Before 7b5d806 the flow met sign-off and missed the trunk rule instead (r40 of
+7b5b4a8: SIGNOFF PASS, 4 router violations of the trunk pass and 5 `trunk_layers` exceptions), and r40's is still
+release 1.2's best routed database with a sign-off pass. No `--record` or `--release` ran on release 1.2.
 
 ## Targets and results
 
 Figures come from run r32 (runs/r32-clean-signoff.rst): `make signoff` from a clean checkout of 0e505f7 on 8 threads.
 The RTL is that of fce6ca3, frozen. Commits after 0e505f7 up to 2125103 change records and documents and add the
-`drc-windows` script; the later ones are release 1.2's work (one RTL change, spares, new checks), which no sign-off
-run has reached yet, so the table stays release 1.1's. Release 1.0's figures (r22) are in runs/r22-clean-signoff.rst.
+`drc-windows` script; the later ones are release 1.2's work (one RTL change, spares, new checks, the trunk's access
+pieces), on which no sign-off run has passed with every own script (r40 missed the trunk rule, r42 fails sign-off),
+so the table stays release 1.1's. Release 1.0's figures (r22) are in runs/r22-clean-signoff.rst.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -85,7 +85,8 @@ unread bit (e0e44b7), and the structure check passes with it on release 1.1's fi
 in r38 (runs/r38-release-1.1-rebuild.rst). The trunk stage routes every trunk pin's via stack
 to a pad in its landing window and the trunk nets between their pads on M6 and M7 alone, along the global-route
 stage's tree, and stores them FIXED for the route stage; `trunk_layers` passes on its output and on r32's final
-database, with the trunk stage's list of nets equal to the nets it checks (466). Clock slew at TT is met since the
+database, with the trunk stage's list of nets equal to the nets it checks (466). On release 1.2's tree each pad also
+has an M7 access piece, and `trunk_routing` and `trunk_layers` pass on r42 (427 trunk nets). Clock slew at TT is met since the
 leaf stage (49.0 ps in r32). Slew at SS is repaired at global route with a 20% margin and has been met in every clean
 run since r19. r32 repeated r28 in every stage but the grid, and in every sign-off figure. The hand-off package of
 release 1.1 is that of `make handoff RUN=r32` (runs/release-1.1.rst).
@@ -97,23 +98,24 @@ draw were checked by `drc_windows`, the platform's deck on those grid cells, whi
 
 Open:
 
-- release 1.2: the trunk pass on the tree with the spare islands leaves 4 router violations on M6 between trunk nets
-  in the window (r37, r39, r40), each a trunk net's run to its pad within the tree's double spacing of another net's
-  pad, since the router enters a pad only along its track; the stacks pass routes one stack outside its pin's landing
-  window (5 `trunk_layers` exceptions on `clknet_balance_2078774`). Both are misses of release 1.2's trunk that
-  `trunk-routing` and `trunk-layers` report at sign-off (runs/r40-trunk-stage.rst). Repair rounds that rerouted the
-  nets in violation, also with an M7 access piece on their pads, left 4 or more, and an M7 access piece on every pad
-  from the start left 4 in the same places (trials in r40); none is in the flow. Pads placed so that each has a clear
-  run to a free M7 track, and the stacks pass held inside the landing windows, have not been tried. r40's `make signoff` gave SIGNOFF PASS with those two
-  own scripts failing; until they pass there is no `--record`, `--release`, `make handoff` or whole-die DRC for
-  release 1.2, the specification's table of unit slacks gives release 1.1's figures, and the targets below stay
-  those of r32;
+- release 1.2: sign-off fails on r42 (a clean checkout of 7b5d806) on what the trunk stage's merge draws. In
+  `routing`, 12 V6 markers: the merge draws a VIA67 at an access piece wherever the trunk pass's M7 wiring touches
+  it, and 7 of those lie on the router's own VIA67 at the piece (`Cut_Short`) and 5 stand 64 nm from the router's
+  VIA67 on the pad while the M7 wire only passes over the piece (`Lef58CutSpacingTable`); a VIA67 is due only where
+  a pass wire ends on the piece and no VIA67 of the pass stands there. In `parasitics`, `clknet_balance_1318698`
+  extracts as two parts that no resistor joins, while sign-off's `opens` item passes; its pass wire ends 4 nm off
+  its access piece's centre, where the merge splits the piece into a 4 nm part, and the cause is not confirmed. The
+  route stage does not touch the trunk nets, so a new merge can be judged on r42's trunk pass, but none has been
+  run through a route and sign-off. Hold at FF is met by +0.33 ps in r42. Until sign-off passes there is no
+  `--record`, `--release`, `make handoff` or whole-die DRC for release 1.2, the specification's table of unit
+  slacks gives release 1.1's figures, and the targets below stay those of r32;
 - tool: `signoff run --only drc --seed N` left 28 of the 247 windows undrawn in 66 draws on r32's build, 12 of the
   19 over the ingress register-file column among them (`make drc-window-map`), so whole-die DRC cannot be reached by
   seeds; `drc_windows` stands in for those windows, judged against the rules that sign-off counts as stock on the
   same layout. Its bad case, a 10 nm M5 square planted in the corner cell 0 18, failed on M5.W.1 in 272 s on r32's
   build; in the dense cell 6 8 its 30 um rerun was never seen to end. Tried again on sign-off 1.6d with r32's layout
-  (r38): the default windows and release 1.1's 13 seeds all passed and drew the same 193 of 247 cells;
+  (r38): the default windows and release 1.1's 13 seeds all passed and drew the same 193 of 247 cells; and again
+  on r40's layout (runs/r41-trunk-access.rst): seeds 41 and 8 passed and drew 50 windows each, 84 cells in all;
 - finding T-4: routing and the ECO took at most 13.74 ps of FF hold in r27 and r28 (median 0.67 ps). A 20 ps margin
   at global route (r29) left 20 FF hold misses on window entries' scan enables and cost 20.5 ps of setup, so the
   margin stays 10 ps. One hold repair on the routed extraction (r34, on r32's ECO database) put ten delay cells at the
@@ -179,12 +181,12 @@ database, and `signoff run --early` on the placed database in both modes.
 timing models of `func` and `shift` at SS, TT and FF, and the SDC of each mode and corner), runs the whole `signoff run
 signoff/icb.toml`, and then the own scripts `trunk-layers`, `trunk-routing`, `padding`, `reserved-tracks`, `utilization`, `clock-skew`,
 `spare-check`, `unloaded-cells`, `xprop`, `vt-mix`, `scan-shift` and `idle-power`. The global-route stage runs `trunk_landing` on its own output and
-fails on any trunk pin without a free pad site in its landing window or without a pad (`make trunk-landing` runs it
-alone), and the trunk stage runs `trunk_layers` on its own output. Router violations that the trunk stage's trunk pass
+fails on any trunk pin without a free pad site in its landing window (one with room for an M7 access piece) or
+without a pad (`make trunk-landing` runs it alone), and the trunk stage runs `trunk_layers` on its own output. Router violations that the trunk stage's trunk pass
 leaves stay in its database, listed in the pass's report; on those and on `trunk_layers` exceptions the flow goes on to
 sign-off, where `trunk-routing` and `trunk-layers` fail with each marker and exception named. The grid stage fails
-on any M5-M6 supply via at a strap end that it cannot give the kit's enclosure. It takes three to four hours on 8
-threads (r28: 2 h 52 min to the sign-off verdict; r32, on a slower machine, 3 h 51 min), half of it in the trunk and
+on any M5-M6 supply via at a strap end that it cannot give the kit's enclosure. It takes two to four hours on 8
+threads (r28: 2 h 52 min to the sign-off verdict; r32, on a slower machine, 3 h 51 min; r42 2 h 17 min), half of it in the trunk and
 route stages. `make handoff RUN=name` collects the views and the `trunk_layers`, `padding` and `reserved_tracks`
 reports in build/handoff/, reads the hand-off SDC back into OpenSTA (`make sdc-readback`), and writes a list (FILES) of
 the commit, the run, each file's size and checksum and each report's verdict.

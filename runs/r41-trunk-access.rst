@@ -141,7 +141,9 @@ So the trunk rule is met on release 1.2's build for the first time: no router vi
   the merge splits the piece there into a 4 nm part. That is the one oddity found on the net; the cause is not
   confirmed.
 
-Both stand in signoff/pending. The hold at FF of +0.33 ps is met, with less margin than r40's +5.9 ps.
+Both stand in signoff/pending: with its rows, ``signoff run --only routing,parasitics`` on r42's build (its own
+``--out``) reads ``OPEN routing`` and ``OPEN parasitics``, each failing item marked open with its row's reason. The
+hold at FF of +0.33 ps is met, with less margin than r40's +5.9 ps.
 
 What stays open
 ---------------
